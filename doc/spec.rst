@@ -1,0 +1,491 @@
+=====================================
+Genesee-SDM specification
+=====================================
+
+1. Design
+=========
+
+Genesee-SDM is the receive soft demapper and LLR interleaver of one
+10GBASE-T port. It takes the equalizer's precoded PAM16 samples of four
+pairs, returns the slicer error to the equalizer, demaps every DSQ128 point
+into four max-log LLRs and sixteen candidate indices, reorders the LLRs for
+the LDPC decoder and turns the decoded bits back into 7-bit labels for the
+PCS. The chip carries four instances, one per port.
+
+The block is one flat level, ``sdm`` (top module ``sdm``), in ASAP7. It is
+signed off at 1.15 GHz and then taken to 1.2 GHz by a timing ECO on the
+routed database. The code, constellation and precoding follow IEEE Std
+802.3, Clause 55 (Physical Coding Sublayer, Physical Medium Attachment and
+baseband medium, type 10GBASE-T).
+
+Sizes in this document use these symbols.
+
+======  ========================================================  =========
+Symbol  Meaning                                                   Value
+======  ========================================================  =========
+T       frame period in ``clk`` cycles                            368 at 1.15 GHz, 384 at 1.2 GHz
+N       points in a frame                                         512
+LANES   demapper lanes                                            2
+q       point number within a frame                               0 to 511
+p       pair number                                               0 to 3
+======  ========================================================  =========
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+The block has two clocks from one source. ``aclk`` runs at half the
+``clk`` frequency and its rising edges coincide with every second rising
+edge of ``clk``. Paths between the two are ordinary synchronous paths.
+
+The clock ports are listed in the table below.
+
+=========  ===============================  ============  ============  =====
+Port       Function                         Period, base  Period, ECO   Side
+=========  ===============================  ============  ============  =====
+``clk``    core clock                       869.565 ps    833.333 ps    south
+``aclk``   AXI clock, ``clk``/2, aligned    1739.13 ps    1666.67 ps    south
+=========  ===============================  ============  ============  =====
+
+2.2 Modes
+---------
+
+Two modes are timed. In ``func`` both clocks run at their periods. In
+``shift`` the input ``scan_en`` is held at 1 and both clocks run at 10 ns.
+Setup uncertainty is 3% of the period, hold uncertainty 8 ps. Timing is
+signed off at SS (0.63 V, 100 C) with 5% on-chip variation, and hold also
+at FF.
+
+2.3 Resets
+----------
+
+Each clock has its own active-low reset, synchronous to it: ``rst_n`` for
+``clk`` and ``aresetn`` for ``aclk``. Inside, each reset is retimed through
+two register stages (``s1`` and ``s2``). Internal state is reset by
+``s2``. Port handshake registers are reset by the pin, ``s1`` and ``s2``
+together, so that they are low from the first edge at which the reset is
+sampled until internal state runs again.
+
+The edges of a core reset are given in the table below. Edge ``e`` is the
+first ``clk`` edge at which ``rst_n`` is sampled low, edge ``r`` the first
+at which it is sampled high again.
+
+=====================================================  =============
+Event                                                  Edge
+=====================================================  =============
+``dec_llr_valid``, ``dec_bit_ready``, ``pcs_valid``,    ``e``
+``err_valid`` low; ``eq_valid`` ignored
+Frame state, FIFOs, estimators, counters, status       ``e + 2``
+cleared
+First ``eq`` beat accepted (its input register loads)  ``r + 2``
+``dec_bit_ready`` high at the earliest                 ``r + 2``
+=====================================================  =============
+
+A transfer that completes on edge ``e`` itself is discarded by the block
+on an input channel, and is not repeated on an output channel.
+
+A core reset clears all frame state, the point FIFO, the estimators, the
+counters and the status, and keeps the AXI configuration. After a core
+reset the noise estimate of every pair starts at the value that gives the
+smallest LLR scale (section 5.2). The first beat accepted after the reset
+starts frame 0, in interleaver buffer 0 and candidate slot 0.
+
+An AXI reset returns the configuration registers to their defaults. The
+edges of an AXI reset are counted on ``aclk`` as for the core reset. While
+it is active every AXI ready and valid output is low. The core goes on, and
+takes the default configuration from the next frame that starts after it.
+An AXI reset never issues a command to the core.
+
+AXI accesses to registers that live in the core (``COMMAND``, ``STATUS``,
+the counters and the estimates) are not answered while the core reset is
+active. The access waits, and the channel's ready goes low once the skid
+buffer is full. Accesses to configuration registers are answered during a
+core reset, unless they are queued behind a held core access.
+
+The decoder and the PCS must be reset with ``rst_n`` (section 9.3).
+
+3. Interfaces
+=============
+
+3.1 Ports
+---------
+
+Every port is listed in the Genesee-SDM interface description, section 1. Port budgets are shares of
+the period of the port's clock, measured from the mean clock arrival at the
+registers.
+
+=================  =====  =====  ======
+Interface          Clock  Side   Budget
+=================  =====  =====  ======
+Equalizer in       clk    west   40%
+Slicer error out   clk    west   50%
+Decoder LLRs out   clk    east   45%
+Decoded bits in    clk    east   45%
+PCS labels out     clk    north  40%
+AXI4-Lite          aclk   south  50%
+Resets, scan       own    south  40%
+=================  =====  =====  ======
+
+Every input and output is registered directly behind its pin, with one
+exception. A ready input (``dec_llr_ready``, ``pcs_ready``,
+``s_axi_bready``, ``s_axi_rready``) drives the load enables of its
+channel's output register and skid register directly. An input channel with
+a ready output (``dec_bit``, AXI AW, W and AR) has a two-entry skid buffer,
+because a beat can arrive in the cycle after ready falls.
+
+3.2 Sample format
+-----------------
+
+Sample ``s`` (0 first in time) of pair ``p`` is
+``eq_sample[24p + 12s +: 12]``, a 12-bit two's complement number. PAM16
+levels are the odd multiples of 32 LSB, from -480 to +480. The precoder's
+modulo interval is 1024 LSB. A beat carries one 2D point per pair. Beats
+must be at least two ``clk`` cycles apart. At 1.15 GHz they come at
+intervals of 2 and 3 cycles, at 1.2 GHz always 3.
+
+4. Modulo slicer
+================
+
+Each of the eight samples of a beat is folded, decided and given an error.
+All values are integers in LSB.
+
+=============  =========================================================
+Value          Definition
+=============  =========================================================
+folded ``f``   the low 10 bits of the sample, as a signed 10-bit number
+               (-512 to +511)
+decision       ``64 * floor(f / 64) + 32`` (-480 to +480)
+error          ``f - decision`` (-32 to +31)
+=============  =========================================================
+
+``err_data[12p + 6s +: 6]`` is the error of sample ``s`` of pair ``p``,
+6-bit two's complement. ``err_valid`` and ``err_data`` change at the second
+``clk`` edge after the edge at which the beat is sampled into the input
+register, so the error leaves two cycles after the input register, within
+the limit of five. The slicer works on every beat sampled with
+``eq_valid`` high outside reset, including a beat that a slip discards or
+that the point FIFO erases.
+
+5. Noise estimator
+==================
+
+5.1 Running mean
+----------------
+
+Each pair has a running mean of its squared slicer error. For a beat with
+errors ``e0`` and ``e1`` of the pair, the sample is
+``S = e0*e0 + e1*e1`` (0 to 2048). The accumulator ``A`` is 24 bits
+unsigned and holds the mean with 12 fraction bits. At each beat
+
+::
+
+    A = A + (((S << 12) - A) >>> k)
+
+with the subtraction signed and the shift arithmetic (floor). ``k`` is the
+pair's time constant, 0 to 15, from ``NOISE_TC``. The value of ``k`` for a
+beat is the one sampled at the first beat of the frame that the beat falls
+in (section 8.2). After a core reset ``A = 2^23``.
+
+5.2 Reciprocal table
+--------------------
+
+The LLR scale of a point is taken from ``A`` as it stood before the update
+of the point's own beat, that is after the updates of every earlier beat.
+With ``E = A[23:8]`` (the mean with 4 fraction bits; 1 where ``E`` is 0),
+``m`` the position of the leading one of ``E`` (0 to 15), and ``u`` the
+three bits below it (zeros fill in below bit 0), the scale is a mantissa
+``R`` and a shift ``H``:
+
+::
+
+    R = RECIP[u]
+    H = m + 5
+
+``RECIP`` is the table below, ``round(2048 / (8.5 + u))``, 8 bits unsigned.
+
+===  ===  ===  ===  ===  ===  ===  ===  ===
+u    0    1    2    3    4    5    6    7
+R    241  216  195  178  164  152  141  132
+===  ===  ===  ===  ===  ===  ===  ===  ===
+
+``R * 2^-H`` approximates ``8 / E``, so an LLR unit is one natural-log
+unit of the max-log metric for the estimated noise. The reset value
+``A = 2^23`` gives ``m = 15``, ``u = 0``, which is the smallest scale.
+
+6. Demapper
+===========
+
+6.1 Constellation and labeling
+------------------------------
+
+A DSQ128 point has PAM16 levels ``x = 64i - 480`` and ``y = 64j - 480``
+(``i``, ``j`` = 0 to 15) with ``i + j`` even. In rotated coordinates
+
+::
+
+    u = x + y = 128a - 960        a = (i + j) / 2,  0 to 15
+    v = x - y = 128b              b = (i - j) / 2, -7 to 7
+
+the 128 points form a square lattice of spacing 128 in ``u`` and ``v``.
+The 16 cosets are the classes of ``(a mod 4, b mod 4)``. Each is a square
+lattice of spacing 512. The precoder's modulo shifts ``(x, y)`` by
+multiples of 1024, which in ``(a, b)`` are the lattice generated by
+``(8, 8)`` and ``(8, -8)``, so every coset extended by the modulo is the
+whole square lattice of spacing 512, and each coset holds 8 points per
+modulo cell.
+
+A 7-bit label is ``{w[2:0], c[3:0]}``. The four coded bits ``c`` name the
+coset and the three uncoded bits ``w`` the point within it:
+
+::
+
+    c[1:0] = gray(a mod 4)      gray: 0->00, 1->01, 2->11, 3->10
+    c[3:2] = gray(b mod 4)
+    g = floor(a / 4),  h = floor(b / 4)
+    w[0] = g[0]
+    w[1] = g[1] ^ h[1]
+    w[2] = h[0]
+
+The index ``w`` depends only on the point's class modulo the precoder
+lattice, so a point and its modulo images carry one label. Coded bit ``j``
+of point ``q`` is codeword bit ``4q + j``. This labeling is the one that
+the block, the reference model and the testbench implement. It is stated
+here in full so that it can be compared, at chip integration, with the
+DSQ128 mapping of IEEE Std 802.3, Clause 55.
+
+6.2 Distances
+-------------
+
+A lane takes the folded samples ``(fx, fy)`` of a point and forms
+``u = fx + fy`` and ``v = fx - fy`` (11 bits signed). For each ``a0`` and
+``b0`` in 0 to 3, the residuals to the nearest lattice line of that class
+are
+
+::
+
+    tu = u - 64 - 128*a0          ru = signed(tu[8:0])   (-256 to +255)
+    tv = v - 128*b0               rv = signed(tv[8:0])
+
+and the lattice indices of the nearest line are ``gu = tu >>> 9`` and
+``hv = tv >>> 9``. Taking the low 9 bits is the wrap of the modulo: a
+point near the edge of the range sees the lattice on the far side. The
+distance of coset ``(a0, b0)`` is ``D = ru*ru + rv*rv`` (0 to 131072, 18
+bits), which is twice the squared Euclidean distance in ``(x, y)``. A
+residual of exactly -256 is counted as -256, never +256.
+
+6.3 Candidates
+--------------
+
+For coset ``c`` with classes ``(a0, b0)`` the candidate index is
+
+::
+
+    cand[c][0] = gu[0]
+    cand[c][1] = gu[1] ^ hv[1]
+    cand[c][2] = hv[0]
+
+with ``gu`` from ``a0`` and ``hv`` from ``b0`` of that coset, as in 6.1.
+The 16 indices of a point are 48 bits, coset ``c`` at bits ``3c +: 3``.
+
+6.4 LLRs
+--------
+
+For each coded bit ``j`` the lane takes ``D0`` and ``D1``, the minimum of
+``D`` over the eight cosets whose label has bit ``j`` equal to 0 and to 1.
+With the point's scale ``(R, H)`` and the frame's clip level ``L`` (0 to
+15):
+
+::
+
+    P   = (D1 - D0) * R              signed, 27 bits
+    Q   = P >>> H                    arithmetic, floor
+    LLR = min(max(Q, -L), L)         5-bit two's complement
+
+A positive LLR favours bit value 0. The lane does not use the fact that
+this labeling is separable in ``u`` and ``v``, so any labeling of the
+cosets can be loaded into its tables.
+
+6.5 Erasures
+------------
+
+An erased point (section 7.2) has all four LLRs 0 and all 16 candidate
+indices 0.
+
+7. Point FIFO and lanes
+=======================
+
+7.1 Dispatch
+------------
+
+Points enter a FIFO of four beats (16 points) with their scale and their
+frame's clip level. In each cycle the FIFO hands the next ``LANES`` points
+in frame order, one to each lane, unless it is empty. Point ``q`` goes to
+lane ``q mod LANES``. A lane takes one point a cycle and never stalls, so
+the points in flight in one cycle lie in distinct interleaver banks.
+
+7.2 Overrun
+-----------
+
+A beat that arrives while the FIFO holds four beats is replaced by an
+erased beat: four erased points that keep the frame's length. Erased beats
+are issued in point order through the lanes' write slots after the beat
+that was last in the FIFO when they arrived. Each erased beat counts in
+``OVERRUN_COUNT`` and sets ``STATUS.overrun``. Up to 127 erased beats can
+wait behind one FIFO entry. A beat beyond that is lost without an erasure,
+so the frame is one beat short. It sets ``STATUS.overrun_lost``. Beats at
+least two cycles apart never overrun.
+
+8. Frames
+=========
+
+8.1 Framing and slip
+--------------------
+
+The first beat accepted after a core reset starts frame 0. Each frame is
+128 beats. A slip command (``COMMAND.slip``) discards the next beat sampled
+after it reaches the core, so every later frame boundary moves by one beat.
+The discarded beat still goes to the slicer and the estimator.
+
+8.2 Configuration
+-----------------
+
+The clip level ``L`` and the four time constants ``k`` are sampled from the
+configuration registers at the edge at which a frame's first beat is
+sampled into the input register. They hold for every beat and point of
+that frame. A write that lands during a frame takes effect from the next
+frame.
+
+8.3 Admission
+-------------
+
+Frames use the two interleaver buffers and the four candidate slots in
+rings, in the order in which frames are admitted. A frame is admitted at
+the edge ``t0`` at which its first beat is sampled into the input register,
+if both of these hold:
+
+* the buffer next in the ring is free: it was never used since reset, or
+  beat 31 (``dec_llr_last``) of the frame that last used it was accepted
+  at an edge before ``t0``;
+* the slot next in the ring is free: it was never used since reset, or the
+  last PCS beat (``pcs_last``) of the frame that last used it was accepted
+  at an edge before ``t0``.
+
+Otherwise the whole frame is dropped. It writes neither store, the rings
+do not move, ``DROP_COUNT`` counts it and ``STATUS.drop`` is set. The
+decoder sees only admitted frames.
+
+8.4 Decoder allowances
+----------------------
+
+A decoder that keeps within the two allowances below never causes a drop,
+when beats arrive at the specified cadence. Both are counted in ``clk``
+cycles from events at the block's ports.
+
+=========  ===================================================  ==========
+Allowance  Bound                                                Cycles
+=========  ===================================================  ==========
+A_llr      from the first cycle in which ``dec_llr_valid`` is    ``T - K_llr``
+           high for beat 0 of a frame to the acceptance of its
+           beat 31
+A_bit      from the acceptance of a frame's beat 31 of LLRs to   ``2T - K_bit``
+           the acceptance of the last beat of its decoded frame
+=========  ===================================================  ==========
+
+``K_llr`` and ``K_bit`` follow from the pipeline latencies of section 11.
+
+9. Interleaver, candidate store and resolver
+============================================
+
+9.1 LLR interleaver
+-------------------
+
+Sixteen banks of ``fakeregfile_32x46`` hold two frame buffers. Each word
+holds 8 LLRs in two halves of 20 bits (bits 19:0 and 39:20); bits 45:40
+are unused and written 0. Point ``q`` of a frame in buffer ``f`` is
+written to
+
+::
+
+    bank = q mod 16
+    word = 16f + (q div 32)
+    half = (q div 16) mod 2
+
+The write carries the point's four LLRs, coded bit ``j`` at ``5j +: 5``
+within the half, in both halves, and masks off the other half.
+
+Read beat ``k`` (0 to 31) of buffer ``f`` reads word ``16f + (k div 2)`` of
+all banks and takes half ``k mod 2`` of each. Bank ``b`` gives
+``dec_llr_data[20b +: 20]``, so LLR of codeword bit ``n`` lies at
+``dec_llr_data[5(n - 64k) +: 5]``. ``dec_llr_last`` marks beat 31 and
+``dec_llr_tag`` carries the frame's candidate slot on every beat. Writes
+and reads of one bank use different buffers, so they never meet on one
+word.
+
+9.2 Candidate store
+-------------------
+
+Four ``fakeram_256x128`` macros hold one frame each. Word ``q div 2`` holds
+point ``q`` in bits 47:0 when ``q`` is even and in bits 95:48 when odd.
+Bits 127:96 are written 0.
+
+9.3 Resolver
+------------
+
+The decoder returns each frame as 32 beats of 64 hard bits. Beat ``k``
+carries codeword bits ``64k`` to ``64k + 63``, bit ``n`` at
+``dec_bit_data[n - 64k]``, with ``dec_bit_tag`` naming the candidate slot on
+every beat and ``dec_bit_last`` on beat 31.
+
+A slot is waiting from the acceptance of its frame's LLR beat 31 until the
+first beat of a decoded frame with its tag is accepted. A decoded frame
+whose tag names a waiting slot is resolved. For point ``q`` the four
+decoded bits form ``c``, and the label is ``{cand[c], c}`` from the
+candidate word. ``pcs_label[7i +: 7]`` is the label of pair ``i`` of one
+input beat, so a frame gives 128 PCS beats in beat order, and ``pcs_last``
+marks the beat of points 508 to 511. The resolver reads one candidate word
+a cycle, so it takes one decoded beat in eight cycles.
+
+The table below gives the decoded-frame error rules.
+
+====================================  ==========================================  ===================
+Case                                  Action                                      Counted in
+====================================  ==========================================  ===================
+tag names a slot that is not waiting  frame consumed up to its last beat, one     ``STALE_COUNT``
+(lost, repeated or stale)             beat a cycle, no PCS beats
+``dec_bit_last`` before beat 31       remaining points resolved with ``c = 0``    ``SHORT_COUNT``
+no ``dec_bit_last`` on beat 31        beats after 31 consumed up to the last one  ``LONG_COUNT``
+====================================  ==========================================  ===================
+
+Every resolved frame gives exactly 128 PCS beats. The tag of a decoded
+frame is taken from its first beat.
+
+No decoded frame from before a core reset is paired with a frame admitted
+after it. The block ensures its own part: the decoded-bit skid buffer and
+the resolver are cleared by the reset, every slot leaves the reset free,
+and a slot becomes waiting only once its new frame's LLRs have all been
+accepted. The decoder's part is that it is reset with ``rst_n`` and so
+holds no earlier frame when the first new LLR frame reaches it.
+
+10. Control and status
+======================
+
+The AXI4-Lite register map, the counters and the outcome of requests that
+meet on one register are given in the Genesee-SDM interface description,
+section 3. Counters and
+sticky status bits live in the ``clk`` domain and are read whole from
+``aclk``. A command written over AXI reaches the core as a toggle, which
+the core turns into exactly one ``clk`` cycle, whichever phase of ``aclk``
+it was written in.
+
+11. Latencies
+=============
+
+The pipeline latencies in ``clk`` cycles are listed below.
+
+==============================================  =======
+Path                                            Cycles
+==============================================  =======
+input register to ``err_data``                  2
+==============================================  =======
