@@ -76,24 +76,24 @@ The registers are 32 bits at byte addresses on ``s_axi_awaddr`` and
 ``s_axi_araddr``. Address bits 1:0 are ignored. Bits not listed read 0 and
 ignore writes. Registers marked core live in the ``clk`` domain.
 
-=======  ===============  ======  ====  ==========  =========================================
-Offset   Name             Access  Core  Reset       Fields
-=======  ===============  ======  ====  ==========  =========================================
-0x00     ``CONFIG``       RW      no    0x0000000F  [3:0] ``clip``: LLR clip level L
-0x04     ``NOISE_TC``     RW      no    0x00006666  [4p+3:4p] ``tc_p``: time constant k of pair p
-0x08     ``COMMAND``      WO      yes   \-          [0] ``slip``, [1] ``clear``; reads 0
-0x0C     ``STATUS``       RW1C    yes   0x00000000  sticky bits below; [8] ``core_reset`` read only
-0x10     ``FRAME_COUNT``  RO      yes   0           admitted frames
-0x14     ``DROP_COUNT``   RO      yes   0           dropped frames
-0x18     ``OVERRUN_COUNT``  RO    yes   0           erased beats
-0x1C     ``STALE_COUNT``  RO      yes   0           decoded frames consumed without a waiting slot
-0x20     ``SHORT_COUNT``  RO      yes   0           decoded frames padded
-0x24     ``LONG_COUNT``   RO      yes   0           decoded frames cut
-0x30     ``NOISE_EST0``   RO      yes   0x00008000  [15:0] ``E`` of pair 0
-0x34     ``NOISE_EST1``   RO      yes   0x00008000  [15:0] ``E`` of pair 1
-0x38     ``NOISE_EST2``   RO      yes   0x00008000  [15:0] ``E`` of pair 2
-0x3C     ``NOISE_EST3``   RO      yes   0x00008000  [15:0] ``E`` of pair 3
-=======  ===============  ======  ====  ==========  =========================================
+======  =============  ======  ====  ==========  ==============================================
+Offset  Name           Access  Core  Reset       Fields
+======  =============  ======  ====  ==========  ==============================================
+0x00    CONFIG         RW      no    0x0000000F  [3:0] clip: LLR clip level L
+0x04    NOISE_TC       RW      no    0x00006666  [4p+3:4p] tc_p: time constant k of pair p
+0x08    COMMAND        WO      yes   -           [0] slip, [1] clear; reads 0
+0x0C    STATUS         RW1C    yes   0x00000000  sticky bits below; [8] core_reset, read only
+0x10    FRAME_COUNT    RO      yes   0           admitted frames
+0x14    DROP_COUNT     RO      yes   0           dropped frames
+0x18    OVERRUN_COUNT  RO      yes   0           erased beats
+0x1C    STALE_COUNT    RO      yes   0           decoded frames consumed without a waiting slot
+0x20    SHORT_COUNT    RO      yes   0           decoded frames padded
+0x24    LONG_COUNT     RO      yes   0           decoded frames cut
+0x30    NOISE_EST0     RO      yes   0x00008000  [15:0] E of pair 0
+0x34    NOISE_EST1     RO      yes   0x00008000  [15:0] E of pair 1
+0x38    NOISE_EST2     RO      yes   0x00008000  [15:0] E of pair 2
+0x3C    NOISE_EST3     RO      yes   0x00008000  [15:0] E of pair 3
+======  =============  ======  ====  ==========  ==============================================
 
 The sticky bits of ``STATUS`` are listed below. Each is set by its event
 and cleared by writing 1 to it.

@@ -186,7 +186,8 @@ unsigned and holds the mean with 12 fraction bits. At each beat
 with the subtraction signed and the shift arithmetic (floor). ``k`` is the
 pair's time constant, 0 to 15, from ``NOISE_TC``. The value of ``k`` for a
 beat is the one sampled at the first beat of the frame that the beat falls
-in (section 8.2). After a core reset ``A = 2^23``.
+in (section 8.2). A beat that a slip discards takes ``k`` of the last frame
+that started, or the default of ``NOISE_TC`` before frame 0. After a core reset ``A = 2^23``.
 
 5.2 Reciprocal table
 --------------------
@@ -268,8 +269,14 @@ are
     tu = u - 64 - 128*a0          ru = signed(tu[8:0])   (-256 to +255)
     tv = v - 128*b0               rv = signed(tv[8:0])
 
-and the lattice indices of the nearest line are ``gu = tu >>> 9`` and
-``hv = tv >>> 9``. Taking the low 9 bits is the wrap of the modulo: a
+and the indices of the nearest lattice point, in the terms of 6.1, are
+
+::
+
+    g = ((tu - ru) >>> 9) + 2
+    h =  (tv - rv) >>> 9
+
+The 2 in ``g`` undoes the offset of 1024 in ``tu``. Taking the low 9 bits is the wrap of the modulo: a
 point near the edge of the range sees the lattice on the far side. The
 distance of coset ``(a0, b0)`` is ``D = ru*ru + rv*rv`` (0 to 131072, 18
 bits), which is twice the squared Euclidean distance in ``(x, y)``. A
@@ -282,11 +289,13 @@ For coset ``c`` with classes ``(a0, b0)`` the candidate index is
 
 ::
 
-    cand[c][0] = gu[0]
-    cand[c][1] = gu[1] ^ hv[1]
-    cand[c][2] = hv[0]
+    cand[c][0] = g[0]
+    cand[c][1] = g[1] ^ h[1]
+    cand[c][2] = h[0]
 
-with ``gu`` from ``a0`` and ``hv`` from ``b0`` of that coset, as in 6.1.
+with ``g`` from ``a0`` and ``h`` from ``b0`` of that coset, as in 6.1.
+A noiseless point, and each of its modulo images, gives its own label
+through the candidate of its own coset.
 The 16 indices of a point are 48 bits, coset ``c`` at bits ``3c +: 3``.
 
 6.4 LLRs
@@ -332,10 +341,12 @@ A beat that arrives while the FIFO holds four beats is replaced by an
 erased beat: four erased points that keep the frame's length. Erased beats
 are issued in point order through the lanes' write slots after the beat
 that was last in the FIFO when they arrived. Each erased beat counts in
-``OVERRUN_COUNT`` and sets ``STATUS.overrun``. Up to 127 erased beats can
-wait behind one FIFO entry. A beat beyond that is lost without an erasure,
-so the frame is one beat short. It sets ``STATUS.overrun_lost``. Beats at
-least two cycles apart never overrun.
+``OVERRUN_COUNT`` and sets ``STATUS.overrun``. Erased beats count in every
+frame, admitted or dropped. Up to 127 erased beats can wait behind one FIFO
+entry. A beat beyond that is lost. It keeps its place in the frame count,
+its points are not written (the stores keep their earlier contents), and
+it sets ``STATUS.overrun_lost``. Beats at least two cycles apart never
+overrun.
 
 8. Frames
 =========
@@ -383,15 +394,16 @@ A decoder that keeps within the two allowances below never causes a drop,
 when beats arrive at the specified cadence. Both are counted in ``clk``
 cycles from events at the block's ports.
 
-=========  ===================================================  ==========
-Allowance  Bound                                                Cycles
-=========  ===================================================  ==========
-A_llr      from the first cycle in which ``dec_llr_valid`` is    ``T - K_llr``
-           high for beat 0 of a frame to the acceptance of its
-           beat 31
-A_bit      from the acceptance of a frame's beat 31 of LLRs to   ``2T - K_bit``
-           the acceptance of the last beat of its decoded frame
-=========  ===================================================  ==========
+=========  ==================================================  ==========
+Allowance  Bound                                               Cycles
+=========  ==================================================  ==========
+A_llr      from the first cycle in which dec_llr_valid is      T - K_llr
+           high for beat 0 of a frame to the acceptance of
+           its beat 31
+A_bit      from the acceptance of a frame's LLR beat 31 to     2T - K_bit
+           the acceptance of the last beat of its decoded
+           frame
+=========  ==================================================  ==========
 
 ``K_llr`` and ``K_bit`` follow from the pipeline latencies of section 11.
 
@@ -458,7 +470,9 @@ tag names a slot that is not waiting  frame consumed up to its last beat, one   
 no ``dec_bit_last`` on beat 31        beats after 31 consumed up to the last one  ``LONG_COUNT``
 ====================================  ==========================================  ===================
 
-Every resolved frame gives exactly 128 PCS beats. The tag of a decoded
+Every resolved frame gives exactly 128 PCS beats. Where the first beat of
+a decoded frame is accepted within 4 cycles after the LLR beat 31 of its
+slot, whether the frame is resolved or stale is free. The tag of a decoded
 frame is taken from its first beat.
 
 No decoded frame from before a core reset is paired with a frame admitted
