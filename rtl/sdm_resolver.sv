@@ -1,0 +1,392 @@
+// ----------------------------------------------------------------------------
+// sdm_resolver.sv: decoded bits to PCS labels
+// ----------------------------------------------------------------------------
+
+module sdm_resolver (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        frame_sent,
+  input  logic [1:0]  frame_sent_slot,
+  output logic        slot_free,
+  output logic [1:0]  slot_free_index,
+  output logic        stale_event,
+  output logic        short_event,
+  output logic        long_event,
+  output logic        cand_rd_valid,
+  output logic [1:0]  cand_rd_slot,
+  output logic [7:0]  cand_rd_word,
+  input  logic [95:0] cand_rd_data,
+  input  logic        dec_bit_valid,
+  output logic        dec_bit_ready,
+  input  logic [63:0] dec_bit_data,
+  input  logic        dec_bit_last,
+  input  logic [1:0]  dec_bit_tag,
+  output logic        pcs_valid,
+  input  logic        pcs_ready,
+  output logic [27:0] pcs_label,
+  output logic        pcs_last
+);
+
+  // --------------------------------------------------------------------------
+  // Decoded-bit input register
+  // --------------------------------------------------------------------------
+
+  logic        accept;
+  logic        input_clk;
+  logic        input_valid;
+  logic        input_fresh;
+  logic [63:0] input_data;
+  logic        input_last;
+  logic [1:0]  input_tag;
+  logic        move;
+
+  assign accept = dec_bit_valid & dec_bit_ready;
+
+  sdm_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (rst | accept),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_data <= dec_bit_data;
+    input_last <= dec_bit_last;
+    input_tag  <= dec_bit_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      input_valid <= 1'b0;
+      input_fresh <= 1'b0;
+    end else begin
+      input_valid <= accept | (input_valid & ~move);
+      input_fresh <= accept;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Frame tracking
+  // --------------------------------------------------------------------------
+
+  // A decoded frame is classed in the cycle after its first beat is accepted,
+  // and the class travels with each beat. A frame_sent that arrives while a
+  // beat waits behind a full queue must not make a stale frame live.
+  logic [3:0] waiting;
+  logic       expect_first;
+  logic       frame_live;
+  logic [1:0] frame_slot;
+  logic [5:0] frame_beat;
+  logic       live_now;
+  logic [1:0] slot_now;
+  logic [5:0] beat_now;
+  logic       out_now;
+  logic       pad_now;
+  logic [8:0] class_now;
+  logic [8:0] class_kept;
+  logic [8:0] class_push;
+
+  assign live_now  = expect_first ? waiting[input_tag] : frame_live;
+  assign slot_now  = expect_first ? input_tag : frame_slot;
+  assign beat_now  = expect_first ? 6'd0 : frame_beat;
+  assign out_now   = live_now & ~beat_now[5];
+  assign pad_now   = out_now & input_last & ~&beat_now[4:0];
+  assign class_now = {out_now, pad_now, slot_now, beat_now[4:0]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      expect_first <= 1'b1;
+    end else if (input_fresh) begin
+      expect_first <= input_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (input_fresh) begin
+      frame_live <= live_now;
+      frame_slot <= slot_now;
+      frame_beat <= beat_now + {5'd0, ~beat_now[5]};
+      class_kept <= class_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting <= '0;
+    end else begin
+      if (input_fresh && expect_first)
+        waiting[input_tag] <= 1'b0;
+      if (frame_sent)
+        waiting[frame_sent_slot] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stale_event <= 1'b0;
+      short_event <= 1'b0;
+      long_event  <= 1'b0;
+    end else begin
+      stale_event <= input_fresh & expect_first & ~waiting[input_tag];
+      short_event <= input_fresh & pad_now;
+      long_event  <= input_fresh & out_now & (&beat_now[4:0]) & ~input_last;
+    end
+  end
+
+  assign class_push = input_fresh ? class_now : class_kept;
+
+  // --------------------------------------------------------------------------
+  // Skid queue
+  // --------------------------------------------------------------------------
+
+  logic [1:0][72:0] entry;
+  logic             queue_head;
+  logic             queue_tail;
+  logic [1:0]       queue_count;
+  logic [1:0]       count_next;
+  logic [1:0]       held;
+  logic [1:0]       held_next;
+  logic             pop;
+  logic [72:0]      head;
+
+  assign move       = input_valid & (queue_count != 2'd2 | pop);
+  assign count_next = queue_count + {1'b0, move} - {1'b0, pop};
+  assign held_next  = held + {1'b0, accept} - {1'b0, pop};
+  assign head       = entry[queue_head];
+
+  for (genvar index = 0; index < 2; index++) begin : g_entry
+    logic        entry_clk;
+    logic [72:0] stored;
+
+    sdm_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (rst | (move & queue_tail == index)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= {class_push, input_data};
+    end
+
+    assign entry[index] = stored;
+  end
+
+  // Ready stays high while the input register and queue hold two beats or
+  // fewer, which leaves room for the beat taken in the cycle ready falls.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_head    <= 1'b0;
+      queue_tail    <= 1'b0;
+      queue_count   <= '0;
+      held          <= '0;
+      dec_bit_ready <= 1'b0;
+    end else begin
+      queue_head    <= queue_head ^ pop;
+      queue_tail    <= queue_tail ^ move;
+      queue_count   <= count_next;
+      held          <= held_next;
+      dec_bit_ready <= held_next != 2'd3;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Working beat
+  // --------------------------------------------------------------------------
+
+  logic        work_clk;
+  logic        work_valid;
+  logic [63:0] work_data;
+  logic        work_out;
+  logic        work_pad;
+  logic        work_padding;
+  logic [1:0]  work_slot;
+  logic [4:0]  work_beat;
+  logic        work_final;
+  logic [2:0]  word;
+  logic [1:0]  outstanding;
+  logic        issue;
+  logic        finish;
+  logic        extend;
+  logic        pcs_accept;
+
+  // Three PCS beats in flight cover the six-cycle credit loop at full rate
+  assign issue  = work_valid & work_out & (word[0] | outstanding != 2'd3);
+  assign finish = work_valid & (~work_out | (issue & &word));
+  assign extend = finish & work_out & work_pad & ~work_final;
+  assign pop    = queue_count != 2'd0 & (~work_valid | (finish & ~extend));
+
+  sdm_clock_gate u_work_gate (
+    .clk         (clk),
+    .enable      (rst | pop),
+    .test_enable (scan_en),
+    .gated_clk   (work_clk)
+  );
+
+  always_ff @(posedge work_clk) begin
+    work_data <= head[63:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      work_valid <= 1'b0;
+    else if (pop)
+      work_valid <= 1'b1;
+    else if (finish && !extend)
+      work_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      {work_out, work_pad, work_slot, work_beat} <= head[72:64];
+      work_final                                 <= &head[68:64];
+      work_padding                               <= 1'b0;
+    end else if (extend) begin
+      work_beat    <= work_beat + 5'd1;
+      work_final   <= &work_beat[4:1];
+      work_padding <= 1'b1;
+    end
+  end
+
+  assign pcs_accept = pcs_valid & pcs_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word        <= '0;
+      outstanding <= '0;
+    end else begin
+      word        <= word + {2'd0, issue};
+      outstanding <= outstanding + {1'b0, issue & ~word[0]} - {1'b0, pcs_accept};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Candidate reads
+  // --------------------------------------------------------------------------
+
+  logic [7:0] request_codes;
+  logic       request_second;
+  logic       request_last;
+  logic       lookup_valid;
+  logic [7:0] lookup_codes;
+  logic       lookup_second;
+  logic       lookup_last;
+  logic [1:0] lookup_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      cand_rd_valid <= 1'b0;
+    else
+      cand_rd_valid <= issue;
+  end
+
+  // Padding resolves with c = 0
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      cand_rd_slot   <= work_slot;
+      cand_rd_word   <= {work_beat, word};
+      request_codes  <= work_padding ? 8'd0 : work_data[8*word +: 8];
+      request_second <= word[0];
+      request_last   <= work_final & &word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      lookup_valid <= 1'b0;
+    else
+      lookup_valid <= cand_rd_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (cand_rd_valid) begin
+      lookup_codes  <= request_codes;
+      lookup_second <= request_second;
+      lookup_last   <= request_last;
+      lookup_slot   <= cand_rd_slot;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Labels
+  // --------------------------------------------------------------------------
+
+  logic        label_valid;
+  logic [7:0]  label_codes;
+  logic        label_second;
+  logic        label_last;
+  logic [1:0]  label_slot;
+  logic [3:0]  code_low;
+  logic [3:0]  code_high;
+  logic [6:0]  label_low;
+  logic [6:0]  label_high;
+  logic [13:0] first_half;
+  logic        beat_ready;
+  logic        label_done;
+  logic [1:0]  out_slot;
+
+  // The second word of a PCS beat waits here, with the store's read register
+  // holding its data, until the skid register is free.
+  assign label_done = ~label_second | beat_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      label_valid <= 1'b0;
+    else if (lookup_valid)
+      label_valid <= 1'b1;
+    else if (label_done)
+      label_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_valid) begin
+      label_codes  <= lookup_codes;
+      label_second <= lookup_second;
+      label_last   <= lookup_last;
+      label_slot   <= lookup_slot;
+    end
+  end
+
+  assign code_low   = label_codes[3:0];
+  assign code_high  = label_codes[7:4];
+  assign label_low  = {cand_rd_data[3*code_low +: 3], code_low};
+  assign label_high = {cand_rd_data[48 + 3*code_high +: 3], code_high};
+
+  always_ff @(posedge clk) begin
+    if (label_valid && !label_second)
+      first_half <= {label_high, label_low};
+  end
+
+  // --------------------------------------------------------------------------
+  // PCS port
+  // --------------------------------------------------------------------------
+
+  sdm_store_skid #(
+    .WIDTH (31),
+    .GATES (1)
+  ) u_skid (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .in_valid  (label_valid & label_second),
+    .in_ready  (beat_ready),
+    .in_data   ({label_slot, label_last, label_high, label_low, first_half}),
+    .out_valid (pcs_valid),
+    .out_ready (pcs_ready),
+    .out_data  ({out_slot, pcs_last, pcs_label})
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      slot_free <= 1'b0;
+    else
+      slot_free <= pcs_accept & pcs_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (pcs_accept && pcs_last)
+      slot_free_index <= out_slot;
+  end
+
+endmodule
