@@ -1,0 +1,269 @@
+..
+   ----------------------------------------------------------------------------
+   floorplan.rst: floorplan, clocking and scan of sdm
+   ----------------------------------------------------------------------------
+
+========================================
+Genesee-SDM floorplan and clocking
+========================================
+
+1. Floorplan
+============
+
+The block is one flat level with 20 macros. The 16 interleaver banks stand
+as an array against the east edge, where the 320-bit LLR bus leaves. The
+four candidate macros stand along the north edge, west of the banks, and
+the two groups share no x range. The lanes fill the band south of the
+candidate store, the input stage and slicers sit against the west edge, and
+the AXI registers along the south edge. Data flows from west to east, and
+the label path turns north to the PCS pins.
+
+1.1 Outline
+-----------
+
+The outline is given in the table below. Coordinates in this document are
+die coordinates in microns.
+
+==========================  ===========================================
+Item                        Value
+==========================  ===========================================
+Core                        189.972 x 126.630 um (3,518 sites x 469 rows)
+Core aspect                 1.500 : 1
+Core area                   24,056 um2
+Margin, core to die         2.16 um on every side
+Die                         194.292 x 130.950 um
+Site, row height            0.054 um, 0.270 um
+==========================  ===========================================
+
+1.2 Core size
+-------------
+
+The core is sized so that the routed database reads 56% utilization, with
+utilization counted as standard cells (taps, clock tree, repair and hold
+cells included, fill excluded) plus macros, over the core. It starts from
+the placed scan netlist with ``LANES = 2``, that is after the scan flop
+swap, the stitching and the repair of placement. A stated allowance of 30%
+of that cell area covers the clock tree, hold buffers and repair after the
+tree. Most of the allowance is hold. Each fakeram input needs about 50 ps of
+hold at every corner, and the macros have about 2,200 input pins.
+
+The derivation is given in the table below.
+
+==================================================  ===========
+Item                                                Area, um2
+==================================================  ===========
+Standard cells of the placed scan netlist           4,632
+Allowance for tree, hold and repair (30%)           1,390
+Tap cells                                           130
+Macros, 16 x 6.08 x 16.8 and 4 x 16.72 x 84         7,252
+Total at routing                                    13,404
+Core at 56%                                         23,936
+Core as built, 3,518 sites x 469 rows               24,056
+==================================================  ===========
+
+The placed database reads 49.9%, and the routed one is expected at 55.7%.
+A core of 23,936 um2 at 1.5:1 is 189.5 x 126.3 um, which is rounded up to
+whole sites and rows. The outline must be derived again when the expected
+routed utilization leaves 56 +/- 2%, which the floorplan check flags.
+
+1.3 Interleaver banks
+---------------------
+
+The banks are ``fakeregfile_32x46`` macros of 6.08 x 16.8 um with all their
+pins on the M4 left edge. They stand in four columns of four. The columns
+form two pairs, and each pair faces a vertical channel of 20 um that holds
+the write multiplexers and the read registers of its eight banks. The west
+column of a pair is mirrored (MY) so that its pin edge faces east into the
+channel, and the east column stands in R0. Bank ``b`` is in column
+``b div 4`` and row ``b mod 4``.
+
+The bank array is sized in the table below.
+
+==========================================  ===============================
+Item                                        Value
+==========================================  ===============================
+Pair width, 2 x 6.08 + 20                   32.16 um
+Array width, 2 pairs                        64.32 um
+Array height, 4 x 16.8                      67.20 um
+Array, x                                    127.764 to 192.084
+Array, y (centred in the core)              31.872 to 99.072
+Channels, x                                 133.844 to 153.844, 166.004 to 186.004
+==========================================  ===============================
+
+The array stands flush with the east edge of the core, less the 0.048 um
+that snapping to the site grid leaves. The LLR pins lie on the east edge
+within the array's y range, and the decoded-bit pins north of it, so that
+the decoder's two buses do not cross.
+
+1.4 Candidate store
+-------------------
+
+The candidate macros are ``fakeram_256x128`` macros of 16.72 x 84 um, again
+with their pins on the M4 left edge. They stand as two face-to-face pairs,
+MY west of a 14 um channel and R0 east of it, with the packer and the read
+multiplexers in each channel. The pairs abut back to back.
+
+The candidate store is sized in the table below.
+
+==========================================  ===============================
+Item                                        Value
+==========================================  ===============================
+Group width, 4 x 16.72 + 2 x 14             94.88 um
+Gap to the bank array                       8.04 um
+Group, x                                    24.840 to 119.720
+Group, y (top on the north row)             44.592 to 128.592
+Channels, x                                 41.56 to 55.56, 89.00 to 103.00
+==========================================  ===============================
+
+The core width is taken up from west to east by a west strip of 22.68 um,
+the candidate store (94.88 um), the gap (8.04 um) and the bank array
+(64.32 um). The 84 um macros leave a band of 42.43 um along the south edge
+for the lanes.
+
+1.5 Regions
+-----------
+
+The regions of free core and the standard cells placed in each are listed
+in the table below. Cell areas are those of the placed database, taps
+excluded.
+
+==================  ==================  ========  ==========  =======  ======================================
+Region              Size, um            Area      Cells       Density  Flops placed there
+==================  ==================  ========  ==========  =======  ======================================
+South band          125.60 x 42.43      5,330     2,253       42%      lanes, point FIFO, estimators, counters
+West strip          22.68 x 84.20       1,910     180         9%       input stage, slicers, FIFO slots
+Candidate channels  2 x 14.00 x 84.20   2,358     716         30%      candidate data, last lane stages
+Gap strip           8.04 x 84.20        677       121         18%      resolver output skid
+Bank channels       2 x 20.00 x 67.20   2,688     799         30%      bank write registers, LLR skid buffer
+North-east          64.37 x 29.72       1,913     178         9%       resolver
+South-east          64.37 x 29.71       1,913     385         20%      LLR skid buffer, last lane stages
+==================  ==================  ========  ==========  =======  ======================================
+
+1.6 Keep-outs
+-------------
+
+Rows are cut 1 um around every macro. Soft placement blockages 4 um deep
+cover the mouths of the channels, both ends of each bank channel and the
+south end of each candidate channel, because the routes into a channel
+crowd there and the global placer would otherwise fill them.
+
+1.7 Pins
+--------
+
+The pin sides are listed in the table below. Horizontal pins are on M4 and
+vertical pins on M5, at least 5 um from the die corners.
+
+=========================================================  =====  ============================
+Ports                                                      Side   Range
+=========================================================  =====  ============================
+``eq_*``, ``err_*``                                        west   whole edge
+``dec_llr_*``                                              east   y range of the bank array
+``dec_bit_*``                                              east   north of the bank array
+``pcs_*``                                                  north  east of the candidate store
+``s_axi_*``, ``scan_*``, clocks and resets                 south  whole edge
+=========================================================  =====  ============================
+
+1.8 Power grid
+--------------
+
+The grid runs from the M1 and M2 rails to wide straps on M8 and M9, and the
+block's supply pins are its M9 straps, where the chip grid lands. The M5
+straps cross the macros and join their M4 supply bars. M7 carries sparse
+straps only to link M6 to M8, and signals keep M1 to M7.
+
+The straps are listed in the table below.
+
+=====  ==========  =========  ========  ================================
+Layer  Direction   Width, um  Pitch     Role
+=====  ==========  =========  ========  ================================
+M1     vertical    0.018      rows      cell rails
+M2     horizontal  0.018      rows      cell rails
+M5     vertical    0.120      5.4 um    straps over logic and macros
+M6     horizontal  0.288      5.4 um    straps
+M7     vertical    0.544      21.6 um   link from M6 to M8
+M8     horizontal  1.600      21.6 um   top straps
+M9     vertical    1.600      21.6 um   top straps, block supply pins
+=====  ==========  =========  ========  ================================
+
+The vias between M6 and M7 use a cut pitch of 0.34 x 0.08 um and those
+between M8 and M9 a cut pitch of 0.114 um, because the default via arrays
+break the cut spacing rules there.
+
+2. Clocking
+===========
+
+2.1 Clocks
+----------
+
+Both clocks enter on the south edge. ``aclk`` runs at half the ``clk``
+frequency from its own port, with rising edges aligned, and paths between
+the two are timed as ordinary synchronous paths. The clocks are listed in
+the table below. The ECO period is the same constraint file with the
+variable ``clk_period`` set to 833.333.
+
+=======  ==============  ==============  =================  ================
+Clock    Period, base    Period, ECO     Setup uncertainty  Hold uncertainty
+=======  ==============  ==============  =================  ================
+clk      869.565 ps      833.333 ps      26.1 ps            8 ps
+aclk     1739.13 ps      1666.67 ps      52.2 ps            8 ps
+=======  ==============  ==============  =================  ================
+
+The setup uncertainties stay at their base values at the ECO period. In
+the shift mode both clocks run at 10 ns, with a setup uncertainty of 300 ps,
+and ``scan_en`` is held at 1 by case analysis. That case analysis is the
+only timing exception.
+
+2.2 Port budgets
+----------------
+
+Every port delay is a share of its clock's period, counted from the mean
+clock arrival at the registers. The minimum delays are 0. Every input is
+driven by a ``BUFx4_ASAP7_75t_R`` and every port carries 10 fF. The budgets
+are listed in the table below.
+
+==================================================  =====  ============
+Ports                                               Clock  Budget
+==================================================  =====  ============
+``eq_*``                                            clk    40%
+``err_*``                                           clk    50%
+``dec_*``                                           clk    45%
+``pcs_*``                                           clk    40%
+``s_axi_*``                                         aclk   50%
+``rst_n``, ``scan_en``, scan chains 0 to 6          clk    40%
+``aresetn``, scan chain 7                           aclk   40%
+All ports in the shift mode                         own    40% of 10 ns
+==================================================  =====  ============
+
+``scan_en`` reaches the flops of both clocks but is timed on ``clk`` alone.
+Given on ``aclk`` as well, its 40% of the ``aclk`` period would leave only
+174 ps for the path into the ``clk`` flops.
+
+2.3 Derates
+-----------
+
+Cell and net delays are derated by 5% early and late. The two fakeram
+macros have typical views only and are derated by 10%.
+
+3. Scan
+=======
+
+Every flop is a scan flop. The flops are swapped after the floorplan,
+``DFFHQNx1`` to ``DFFHQNx3`` to ``SDFHx1`` to ``SDFHx3`` of the same Vt.
+``SDFH`` has only an inverted output, so each chain inverts at every stage.
+``DFFHQx4``, which has no scan twin, is kept out of synthesis. The clock
+gates take ``scan_en`` as their test enable in the RTL.
+
+The chains are stitched by location after the first global placement.
+The flops of each clock are ordered along a serpentine of horizontal bands
+10.8 um high, and the ``clk`` order is cut into seven chains of equal
+length. No chain crosses clocks. The chains are listed in the table below.
+
+=========  ========  ==================  ==================
+Chains     Clock     Flops per chain     Ports
+=========  ========  ==================  ==================
+0 to 6     clk       874                 ``scan_in[i]``, ``scan_out[i]``
+7          aclk      182                 ``scan_in[7]``, ``scan_out[7]``
+=========  ========  ==================  ==================
+
+Until the chains are stitched, the scan input of each flop is tied to its
+own output, which keeps every scan input timed.

@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------------------
+# settings.tcl: layout settings of sdm by stage
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# The outline is derived in the floorplan document from the placed scan
+# netlist, plus the allowance below for the tree, hold and repair cells.
+set site_width          0.054
+set row_height          0.270
+set core_margin         2.160
+set core_sites          3518
+set core_rows           469
+set core_aspect         1.5
+set target_utilization  0.56
+set routing_allowance   0.30
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+set bank_master         fakeregfile_32x46
+set store_master        fakeram_256x128
+set bank_columns        4
+set bank_channel        20.0
+set store_channel       14.0
+set group_gap           8.0
+set macro_halo          1.0
+set mouth_depth         4.0
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set pin_layers_horizontal  M4
+set pin_layers_vertical    M5
+set pin_corner_gap         5.0
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set rail_width          0.018
+set m5_width            0.120
+set m5_spacing          0.072
+set m5_pitch            5.400
+set m6_width            0.288
+set m6_spacing          0.096
+set m6_pitch            5.400
+set m7_width            0.544
+set m7_pitch            21.600
+set top_width           1.600
+set top_pitch           21.600
+
+# ============================================================================
+# Taps
+# ============================================================================
+
+set tap_master          TAPCELL_ASAP7_75t_R
+set tap_distance        25
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density       0.65
+set setup_margin        50.0
+set signal_layers       M2-M7
+set clock_layers        M4-M7
+set route_adjustment    0.25
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan_chains_clk     7
+set scan_band_height    10.8
+set scan_buffer         BUFx2_ASAP7_75t_R

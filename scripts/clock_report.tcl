@@ -1,0 +1,79 @@
+# ----------------------------------------------------------------------------
+# clock_report.tcl: register clock arrivals of a layout
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Views
+# ============================================================================
+
+read_lef $::env(SDM_TECH_LEF)
+foreach lef [concat $::env(SDM_CELL_LEFS) $::env(SDM_MACRO_LEFS)] {
+  read_lef $lef
+}
+set corner $::env(CLOCK_CORNER)
+set cell_libs [expr {$corner eq "fast" ? $::env(SDM_FAST_LIBS) : $::env(SDM_SLOW_LIBS)}]
+foreach lib [concat $cell_libs $::env(SDM_MACRO_LIBS)] {
+  read_liberty $lib
+}
+read_def $::env(CLOCK_DEF)
+
+# ============================================================================
+# Constraints and parasitics
+# ============================================================================
+
+set clk_period $::env(CLOCK_PERIOD)
+read_sdc constraints/sdm_func.sdc
+set_propagated_clock [all_clocks]
+
+if {[info exists ::env(CLOCK_SPEF)]} {
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+}
+
+# ============================================================================
+# Port registers
+# ============================================================================
+
+# scan_en reaches every flop, so it is no port path in this sense.
+set inputs [lsearch -all -inline -not -exact [lmap port [all_inputs -no_clocks] { get_full_name $port }] scan_en]
+set port_cells {}
+foreach cell [concat [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells] \
+                     [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+  dict set port_cells [get_full_name $cell] 1
+}
+
+# ============================================================================
+# Arrivals
+# ============================================================================
+
+set block  [ord::get_db_block]
+set report [open $::env(CLOCK_REPORT) w]
+puts $report "corner $corner"
+
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+
+  # Clock pins that hang on the port net itself mean there is no tree.
+  set direct 0
+  foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      incr direct
+    }
+  }
+  puts $report [format "clock %s period %.3f direct %d" $name [get_property $clock period] $direct]
+
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      continue
+    }
+    set kind [expr {[dict exists $port_cells [get_full_name $cell]] ? "port" : "core"}]
+    puts $report [format "register %s %s %.3f %.3f %s" $name $kind \
+      [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] [get_full_name $pin]]
+  }
+}
+
+puts $report "end"
+close $report
