@@ -15,7 +15,7 @@ says so.
 2. Findings
 ===========
 
-The findings are listed below in order of severity.
+The findings are listed below by number.
 
 ====  ========  ==================================  ====================================  ==============================
 ID    Severity  Failing case                        Fix                                   Covered by
@@ -84,4 +84,16 @@ R16   minor     With a two-stage reset, port        Port handshake registers are
                 after the reset is sampled.
 R17   minor     A mean cleared to zero gives the    The estimate starts at the smallest   Bench run core_reset (first
                 largest LLR scale after a reset.    scale (E = 0x8000).                   frame after the reset).
+R18   serious   The plan sizes the block by LANES   LANES is 2. A third lane adds no      Synthesis with both values and
+                and states that three lanes finish  sustained or burst throughput and     bench runs spare and overrun
+                a frame in 171 cycles. The          would be logic added only to reach a  with three lanes (run records,
+                candidate store writes one word of  size. The trial netlist has 27,379    trial netlist).
+                two points a cycle into the         cells with two lanes and 38,479 with
+                single-port macro of the frame, so  three, against the plan's estimate
+                three lanes overflow its write      of 50,000.
+                queue under overrun (the trial
+                bench's overrun run failed with 17
+                errors), and a throttle to two
+                points a cycle makes the third
+                lane idle.
 ====  ========  ==================================  ====================================  ==============================

@@ -149,6 +149,8 @@ counter at 0xFFFF and a further event                   stays 0xFFFF
 ``COMMAND`` with ``slip`` and ``clear`` both 1          both act, in the same ``clk`` cycle
 two slip commands before a beat arrives                 two beats are discarded
 core access during a core reset                         held; answered after the reset ends
+read of ``STATUS`` during a core reset                  answered at once, with ``core_reset`` 1 and the
+                                                        sticky bits 0
 configuration write during a frame                      takes effect from the next frame
 configuration write during an AXI reset                 not accepted (ready low)
 core reset during an AXI write to ``COMMAND``           the write is held and acts after the reset

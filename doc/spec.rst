@@ -77,11 +77,19 @@ Event                                                  Edge
 =====================================================  =============
 ``dec_llr_valid``, ``dec_bit_ready``, ``pcs_valid``,    ``e``
 ``err_valid`` low; ``eq_valid`` ignored
+Interleaver and resolver cleared                       ``e``
 Frame state, FIFOs, estimators, counters, status       ``e + 2``
 cleared
+Core registers held from AXI (``aclk`` edges)          ``e + 1`` to
+                                                       ``r + 1``
 First ``eq`` beat accepted (its input register loads)  ``r + 2``
 ``dec_bit_ready`` high at the earliest                 ``r + 2``
 =====================================================  =============
+
+The interleaver and the resolver hold the handshake registers of the
+decoder and PCS ports, so they take the port reset and are cleared from
+edge ``e``. Their state can only reach the rest of the block through
+frame control, which is itself cleared at ``e + 2``.
 
 A transfer that completes on edge ``e`` itself is discarded by the block
 on an input channel, and is not repeated on an output channel.
@@ -100,9 +108,12 @@ An AXI reset never issues a command to the core.
 
 AXI accesses to registers that live in the core (``COMMAND``, ``STATUS``,
 the counters and the estimates) are not answered while the core reset is
-active. The access waits, and the channel's ready goes low once the skid
-buffer is full. Accesses to configuration registers are answered during a
-core reset, unless they are queued behind a held core access.
+active, that is at the ``aclk`` edges from ``e + 1`` to ``r + 1``. The
+access waits, and the channel's ready goes low once the skid buffer is
+full. A read of ``STATUS`` is the exception. It is answered at once with
+``core_reset`` set and the sticky bits 0, so that software can see the
+reset. Accesses to configuration registers are answered during a core
+reset, unless they are queued behind a held access on the same channel.
 
 The decoder and the PCS must be reset with ``rst_n`` (section 9.3).
 
@@ -334,18 +345,37 @@ in frame order, one to each lane, unless it is empty. Point ``q`` goes to
 lane ``q mod LANES``. A lane takes one point a cycle and never stalls, so
 the points in flight in one cycle lie in distinct interleaver banks.
 
+``LANES`` is 2. The candidate store writes one word of two points a cycle
+into one single-port macro per frame, so no more than two points a cycle
+can leave the lanes of one frame, and a third lane would add no
+throughput. Beats two cycles apart bring exactly two points a cycle.
+
+A beat takes a FIFO entry at the second edge after its input register
+edge. Its scale arrives at the fifth edge, and its first points can be
+loaded into the lane registers at the sixth. A group of ``LANES`` points
+is handed out only when all its points are present. The one exception is
+the last group of a frame, which is shorter when 512 is not a multiple of
+``LANES`` (points 510 and 511 with three lanes). An entry stays taken until
+the edge at which the last of its points, and of the erased beats queued
+behind it, is loaded into the lane registers.
+
 7.2 Overrun
 -----------
 
 A beat that arrives while the FIFO holds four beats is replaced by an
-erased beat: four erased points that keep the frame's length. Erased beats
+erased beat: four erased points that keep the frame's length. A beat
+arrives in this sense at the second edge after its input register edge,
+and it finds the FIFO full if four entries are taken just before that
+edge, including an entry that is given up at that edge. Erased beats
 are issued in point order through the lanes' write slots after the beat
 that was last in the FIFO when they arrived. Each erased beat counts in
 ``OVERRUN_COUNT`` and sets ``STATUS.overrun``. Erased beats count in every
 frame, admitted or dropped. Up to 127 erased beats can wait behind one FIFO
-entry. A beat beyond that is lost. It keeps its place in the frame count,
-its points are not written (the stores keep their earlier contents), and
-it sets ``STATUS.overrun_lost``. Beats at least two cycles apart never
+entry. A beat beyond that is lost and sets ``STATUS.overrun_lost``. The
+contents and the order of the frame that held it, and of every later
+frame, are then not specified until the next core reset, which the host
+must issue. A lost last beat, for example, leaves its buffer incomplete,
+so every later frame is dropped. Beats at least two cycles apart never
 overrun.
 
 8. Frames
@@ -358,6 +388,13 @@ The first beat accepted after a core reset starts frame 0. Each frame is
 128 beats. A slip command (``COMMAND.slip``) discards the next beat sampled
 after it reaches the core, so every later frame boundary moves by one beat.
 The discarded beat still goes to the slicer and the estimator.
+
+A slip reaches the core at the ``aclk`` edge at which its ``COMMAND``
+write is carried out (section 10). It discards the first beat whose input
+register edge is that edge or a later one. Up to 15 slips can wait for
+beats, and any further slip is ignored. A discarded beat updates the
+estimator with the time constants of the frame it falls in. Between two
+frames, and before frame 0, it uses the configuration at its own edge.
 
 8.2 Configuration
 -----------------
@@ -405,7 +442,21 @@ A_bit      from the acceptance of a frame's LLR beat 31 to     2T - K_bit
            frame
 =========  ==================================================  ==========
 
-``K_llr`` and ``K_bit`` follow from the pipeline latencies of section 11.
+``K_llr`` is 20 and ``K_bit`` is 35. Both follow from the latencies of
+section 11, as derived below.
+
+The buffer of a frame whose first beat is sampled at edge ``t0`` is next
+needed at ``t0 + 2T``, so beat 31 must be accepted by ``t0 + 2T - 1``.
+Beat 127 is sampled at ``t0 + T - 2`` at the latest, because beats are at
+least two cycles apart, and ``dec_llr_valid`` rises for beat 0 of the frame
+21 cycles after that. This leaves ``T - 20`` cycles for ``A_llr``.
+
+The slot of the frame is next needed at ``t0 + 4T``, so its ``pcs_last``
+must be accepted by ``t0 + 4T - 1``. With ``A_llr`` used in full, beat 31
+is accepted at ``t0 + 2T - 1``, and ``pcs_last`` is accepted at most 35
+cycles after the last decoded beat. This leaves ``2T - 35`` cycles for
+``A_bit``. Both allowances assume that ``pcs_ready`` stays high while a
+frame is resolved.
 
 9. Interleaver, candidate store and resolver
 ============================================
@@ -493,13 +544,30 @@ sticky status bits live in the ``clk`` domain and are read whole from
 the core turns into exactly one ``clk`` cycle, whichever phase of ``aclk``
 it was written in.
 
+A write is carried out at the ``aclk`` edge at which its response is
+queued for the B channel. That is the edge at which ``s_axi_bvalid`` rises,
+unless an earlier response is still waiting. Configuration registers change
+at that edge. Commands and ``STATUS`` clears act in the core at the next
+``clk`` edge, so every read answered after the write sees their effect.
+When a write and a read could both be carried out at one edge, the write
+is, and the read follows at the next ``aclk`` edge.
+
 11. Latencies
 =============
 
 The pipeline latencies in ``clk`` cycles are listed below.
 
-==============================================  =======
-Path                                            Cycles
-==============================================  =======
-input register to ``err_data``                  2
-==============================================  =======
+============================================================================  ==========
+Path                                                                          Cycles
+============================================================================  ==========
+input register to ``err_data``                                                2
+input register to point FIFO entry                                            2
+input register to scale at the point FIFO                                     5
+input register to first lane registers of the beat, FIFO empty                6
+lane registers to lane output                                                 8
+input register of beat 127 to ``dec_llr_valid`` for beat 0, interleaver idle  21
+last decoded beat accepted to ``pcs_last`` accepted, ``pcs_ready`` high       35 at most
+``aclk`` edge of a command write to its action in the core                    1
+============================================================================  ==========
+
+The latencies are the same with two and three lanes.
