@@ -282,8 +282,9 @@ module sdm_interleaver #(
   logic sent;
 
   sdm_store_skid #(
-    .WIDTH (324),
-    .GATES (4)
+    .WIDTH   (324),
+    .GATES   (4),
+    .CONTROL (4)
   ) u_skid (
     .clk       (clk),
     .rst       (rst),

@@ -363,8 +363,9 @@ module sdm_resolver (
   // --------------------------------------------------------------------------
 
   sdm_store_skid #(
-    .WIDTH (31),
-    .GATES (1)
+    .WIDTH   (31),
+    .GATES   (1),
+    .CONTROL (3)
   ) u_skid (
     .clk       (clk),
     .rst       (rst),

@@ -3,8 +3,9 @@
 // ----------------------------------------------------------------------------
 
 module sdm_store_skid #(
-  parameter int WIDTH = 8,
-  parameter int GATES = 1
+  parameter int WIDTH   = 8,
+  parameter int GATES   = 1,
+  parameter int CONTROL = 0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -18,6 +19,10 @@ module sdm_store_skid #(
 );
 
   localparam int GROUP = WIDTH / GATES;
+
+  // The top CONTROL bits (last, tag) are cleared by the reset, so that no
+  // control output is unknown after it; data bits load freely.
+  localparam logic [WIDTH-1:0] KEEP = {WIDTH{1'b1}} >> CONTROL;
 
   logic             skid_valid;
   logic             out_load;
@@ -66,7 +71,9 @@ module sdm_store_skid #(
     );
 
     always_ff @(posedge out_clk) begin
-      if (skid_valid)
+      if (rst)
+        out_part <= in_data[group*GROUP +: GROUP] & KEEP[group*GROUP +: GROUP];
+      else if (skid_valid)
         out_part <= skid_part;
       else
         out_part <= in_data[group*GROUP +: GROUP];
