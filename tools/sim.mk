@@ -1,0 +1,52 @@
+# ----------------------------------------------------------------------------
+# sim.mk: simulator command lines of the netlist checks
+# ----------------------------------------------------------------------------
+
+SIM_TOOL    ?= poppy
+SIM_THREADS ?= 4
+NETLIST     ?= build/sdm/3_place.v
+CHECK_DIR   ?= build/unit_scripts
+
+STDCELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+GATE_MODELS := $(addprefix $(STDCELL_MODEL_DIR)/, \
+                 asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+                 asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v) \
+               sim/fakeram_256x128.sv sim/fakeregfile_32x46.sv
+
+# The scripts fill in {files} and {top}. Timing is off, so every register
+# starts at X and nothing but the function is simulated.
+GATE_SIM := $(SIM_TOOL) sim -f {files} --top {top} -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --seed 1
+
+SCAN_SHIFT = python3 scripts/scan_shift.py --netlist $(NETLIST) --models $(GATE_MODELS) --simulate '$(GATE_SIM)'
+FOUR_STATE = python3 scripts/four_state.py --netlist $(NETLIST) --models $(GATE_MODELS) --simulate '$(GATE_SIM)'
+
+.PHONY: scan-shift test-scan-shift four-state test-four-state
+
+# $(call expect_failure,COMMAND,LOG,PATTERN)
+define expect_failure
+	@mkdir -p $(dir $(2))
+	@if $(1) > $(2) 2>&1; then cat $(2); echo "$(2): the check passed a broken netlist"; exit 1; fi
+	@grep -Eq '$(3)' $(2) || { cat $(2); echo "$(2): the check failed for another reason"; exit 1; }
+	@grep '^FAIL' $(2)
+endef
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+scan-shift:
+	$(SCAN_SHIFT) --out $(CHECK_DIR)/scan_shift
+
+test-scan-shift:
+	$(call expect_failure,$(SCAN_SHIFT) --out $(CHECK_DIR)/scan_cut --edits tests/cases/scan_cut.edit,$(CHECK_DIR)/scan_cut.log,^FAIL scan shift: chain [0-9]+ after)
+	$(call expect_failure,$(SCAN_SHIFT) --out $(CHECK_DIR)/scan_gate --edits tests/cases/scan_gate.edit,$(CHECK_DIR)/scan_gate.log,^FAIL scan shift: chain [0-9]+: [1-9])
+
+# ============================================================================
+# Four-state reset
+# ============================================================================
+
+four-state:
+	$(FOUR_STATE) --out $(CHECK_DIR)/four_state
+
+test-four-state:
+	$(call expect_failure,$(FOUR_STATE) --out $(CHECK_DIR)/four_state_cut --edits tests/cases/four_state_cut.edit,$(CHECK_DIR)/four_state_cut.log,^FAIL four-state: .*pcs_valid)
