@@ -12,6 +12,7 @@ import sys
 REPORT_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_report.tcl")
 VIEWS = ["SDM_TECH_LEF", "SDM_CELL_LEFS", "SDM_MACRO_LEFS", "SDM_SLOW_LIBS", "SDM_FAST_LIBS", "SDM_MACRO_LIBS", "FLOW_HOME"]
 CLOCK_LINE = re.compile(r"clock (\S+) period ([\d.]+) direct (\d+)$")
+PARASITICS_LINE = re.compile(r"parasitics (?:estimated|spef unannotated (\d+) partial (\d+) dangling (\d+))$")
 REGISTER_LINE = re.compile(r"register (\S+) (port|core) (-?[\d.]+) (-?[\d.]+) (\S+)$")
 
 
@@ -45,8 +46,16 @@ def read_report(path, corner):
         lines = [line.rstrip("\n") for line in handle]
     if not lines or lines[0] != "corner %s" % corner or lines[-1] != "end":
         raise CheckError("%s: report incomplete" % path)
+    match = PARASITICS_LINE.match(lines[1]) if len(lines) > 1 else None
+    if not match:
+        raise CheckError("%s: no parasitics line" % path)
+    if match.group(1):
+        missing, partial, dangling = [int(value) for value in match.groups()]
+        if partial or missing > dangling:
+            raise CheckError("%s corner: the parasitics leave %d drivers unannotated (%d without load) and %d in part"
+                             % (corner, missing, dangling, partial))
     clocks = {}
-    for line in lines[1:-1]:
+    for line in lines[2:-1]:
         match = CLOCK_LINE.match(line)
         if match:
             clocks[match.group(1)] = {"period": float(match.group(2)), "direct": int(match.group(3)), "port": [], "core": []}

@@ -25,11 +25,31 @@ set clk_period $::env(CLOCK_PERIOD)
 read_sdc constraints/sdm_func.sdc
 set_propagated_clock [all_clocks]
 
+set block  [ord::get_db_block]
+set report [open $::env(CLOCK_REPORT) w]
+puts $report "corner $corner"
+
 if {[info exists ::env(CLOCK_SPEF)]} {
   read_spef $::env(CLOCK_SPEF)
+  with_output_to_variable annotation { report_parasitic_annotation }
+  puts $annotation
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "parasitic annotation not reported"
+  }
+
+  # Drivers without a load have no wire, so they are left unannotated.
+  set dangling 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+      incr dangling
+    }
+  }
+  puts $report "parasitics spef unannotated $missing partial $partial dangling $dangling"
 } else {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   estimate_parasitics -placement
+  puts $report "parasitics estimated"
 }
 
 # ============================================================================
@@ -47,10 +67,6 @@ foreach cell [concat [get_fanout -from [get_ports $inputs] -endpoints_only -only
 # ============================================================================
 # Arrivals
 # ============================================================================
-
-set block  [ord::get_db_block]
-set report [open $::env(CLOCK_REPORT) w]
-puts $report "corner $corner"
 
 foreach clock [all_clocks] {
   set name [get_name $clock]
