@@ -35,7 +35,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=spare", "+test=stalls", "+test=allowance", "+test=decoder_errors",
+    "plusargs": ["+test=workload", "+test=spare", "+test=stalls +seed=3", "+test=stalls +seed=4", "+test=allowance", "+test=decoder_errors",
                  "+test=core_reset", "+test=axi_reset", "+test=slicer_edges", "+test=overrun"]
   },
   "spec": "doc/spec.rst",
