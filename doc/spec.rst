@@ -95,7 +95,9 @@ A transfer that completes on edge ``e`` itself is discarded by the block
 on an input channel, and is not repeated on an output channel.
 
 A core reset clears all frame state, the point FIFO, the estimators, the
-counters and the status, and keeps the AXI configuration. After a core
+counters and the status, and keeps the AXI configuration. It also clears
+the slips and commands that have reached the core, so a command written
+before a core reset has no effect after it. After a core
 reset the noise estimate of every pair starts at the value that gives the
 smallest LLR scale (section 5.2). The first beat accepted after the reset
 starts frame 0, in interleaver buffer 0 and candidate slot 0.
