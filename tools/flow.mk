@@ -29,10 +29,14 @@ endef
 # Layout
 # ============================================================================
 
+# The hook holds the layout tool's own settings, so every stage depends on it.
+LAYOUT_HOOK := tools/layout_hook.tcl
+FLOW_TCL    += $(LAYOUT_HOOK)
+
 # $(call run_layout,SCRIPT,LOG,VARIABLES)
 define run_layout
 	@echo "layout: $(1) $(3)"
-	@SDM_STAGE_DIR=$(BUILD) SDM_SDC=$(SDC_FUNC) $(3) \
+	@SDM_STAGE_DIR=$(BUILD) SDM_SDC=$(SDC_FUNC) SDM_LAYOUT_HOOK=$(LAYOUT_HOOK) $(3) \
 	  $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
 
