@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile: synthesis, layout to placement and checks of sdm
+# Makefile: synthesis, layout, GDS and sign-off of sdm
 # ----------------------------------------------------------------------------
 
 SHELL       := /bin/bash
@@ -9,7 +9,9 @@ SHELL       := /bin/bash
 THREADS := 8
 BUILD   := build/sdm
 SCRATCH := build/unit_flow
-LANES   ?= 2
+
+# The lane count follows the RTL's default, and picks the outline.
+LANES   ?= $(shell sed -n 's/^ *parameter int LANES *= *\([0-9]*\).*/\1/p' rtl/sdm.sv)
 
 # ============================================================================
 # Kit views
@@ -52,10 +54,11 @@ FLOW_TCL  := flow/common.tcl flow/settings.tcl
 
 include tools/flow.mk
 
-.PHONY: all ci libs synth synth-lanes3 synth-eco-clock floorplan place equiv early check-floorplan \
-        test-floorplan-check vt-share timing picture lock-design design-files sim clean FORCE
+.PHONY: all ci libs synth synth-lanes3 synth-eco-clock floorplan place cts route final gds equiv early \
+        check-floorplan test-floorplan-check vt-share timing picture clock-check signoff signoff-scripts \
+        lock-design design-files sim clean FORCE
 
-all: place
+all: gds
 
 ci: place check-floorplan test-floorplan-check early equiv
 
@@ -121,7 +124,7 @@ $(BUILD)/2_floorplan.key: $(BUILD)/synth/synth.v flow/floorplan.tcl flow/macros.
 	$(call update_key,$(SDM_DONT_USE))
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.key
-	$(call run_layout,flow/floorplan.tcl,$(BUILD)/2_floorplan.log,SDM_NETLIST=$(BUILD)/synth/synth.v)
+	$(call run_layout,flow/floorplan.tcl,$(BUILD)/2_floorplan.log,SDM_NETLIST=$(BUILD)/synth/synth.v SDM_LANES=$(LANES))
 
 place: $(BUILD)/3_place.odb
 
@@ -132,29 +135,90 @@ $(BUILD)/3_place.key: $(BUILD)/2_floorplan.odb flow/place.tcl flow/scan_stitch.t
 $(BUILD)/3_place.odb: $(BUILD)/3_place.key
 	$(call run_layout,flow/place.tcl,$(BUILD)/3_place.log)
 
-timing: $(BUILD)/3_place.odb
-	$(call run_layout,flow/report_place.tcl,$(BUILD)/report_ss.log,SDM_REPORT=report_ss SDM_CONGESTION=1)
-	$(call run_layout,flow/report_place.tcl,$(BUILD)/report_ss_eco.log,SDM_REPORT=report_ss_eco SDM_CLK_PERIOD=833.333)
-	$(call run_layout,flow/report_place.tcl,$(BUILD)/report_ff.log,SDM_REPORT=report_ff SDM_CORNER=fast)
-	@head -3 $(BUILD)/report_ss.rpt $(BUILD)/report_ss_eco.rpt $(BUILD)/report_ff.rpt
+# ============================================================================
+# Clock tree, routing and final views
+# ============================================================================
 
-picture: $(BUILD)/3_place.png
+# Stages from the tree on time SS and FF together, so that hold is repaired
+# at both corners.
+BOTH_CORNERS := SDM_CORNERS="slow fast"
 
-$(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/picture.tcl
-	SDM_PICTURE_DEF=$(BUILD)/3_place.def SDM_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1
+cts: $(BUILD)/4_cts.odb
+
+$(BUILD)/4_cts.key: $(BUILD)/3_place.odb flow/cts.tcl flow/tree_route.tcl flow/cts_repair.tcl $(FLOW_TCL) \
+                    $(SDC_FILES) FORCE
+	$(call update_key,$(SDM_DONT_USE))
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.key
+	$(call run_layout,flow/cts.tcl,$(BUILD)/4_1_tree.log,$(BOTH_CORNERS))
+	$(call run_layout,flow/tree_route.tcl,$(BUILD)/4_1_tree_route.log,$(BOTH_CORNERS))
+	$(call run_layout,flow/cts_repair.tcl,$(BUILD)/4_cts.log,$(BOTH_CORNERS))
+
+route: $(BUILD)/5_route.odb
+
+$(BUILD)/5_route.key: $(BUILD)/4_cts.odb flow/route.tcl $(FLOW_TCL) $(SDC_FILES) FORCE
+	$(call update_key,$(SDM_DONT_USE))
+
+$(BUILD)/5_route.odb: $(BUILD)/5_route.key
+	$(call run_layout,flow/route.tcl,$(BUILD)/5_route.log,$(BOTH_CORNERS))
+
+final: $(BUILD)/6_final.odb
+
+$(BUILD)/6_final.key: $(BUILD)/5_route.odb flow/final.tcl $(FLOW_TCL) $(SDC_FILES) FORCE
+	$(call update_key,)
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.key
+	$(call run_layout,flow/final.tcl,$(BUILD)/6_final.log,$(BOTH_CORNERS))
+
+# ============================================================================
+# GDS and pictures
+# ============================================================================
+
+# The kit ships no layout of the fakeram macros, so they stay empty cells
+# and sign-off takes them as black boxes by their LEF pins.
+KIT_GDS := $(foreach vt,$(VT_TAGS),$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/stream_gds.py
+	python3 flow/stream_gds.py --def $(BUILD)/6_final.def --top sdm --tech $(KIT)/KLayout/asap7.lyt \
+	  --lef $(SDM_TECH_LEF) $(SDM_CELL_LEFS) $(SDM_MACRO_LEFS) --cells $(KIT_GDS) --allow-empty 'fake.*' \
+	  --out $@ > $(BUILD)/6_final_gds.log 2>&1 || { cat $(BUILD)/6_final_gds.log; exit 1; }
+	@tail -1 $(BUILD)/6_final_gds.log
+
+picture: $(BUILD)/3_place.png $(BUILD)/6_final.png
+
+$(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
+	SDM_PICTURE_DEF=$(BUILD)/$*.def SDM_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > $(BUILD)/$*_picture.log 2>&1
+
+# ============================================================================
+# Timing reports
+# ============================================================================
+
+# make timing STAGE=4_cts reports a stage at SS, at SS with the ECO period
+# and at FF. Routed stages are extracted.
+STAGE ?= 3_place
+
+timing: $(BUILD)/$(STAGE).odb
+	$(call run_layout,flow/report.tcl,$(BUILD)/$(STAGE)_ss.log,SDM_REPORT_STAGE=$(STAGE) SDM_REPORT=$(STAGE)_ss \
+	  $(if $(filter 3_place,$(STAGE)),SDM_CONGESTION=1))
+	$(call run_layout,flow/report.tcl,$(BUILD)/$(STAGE)_ss_eco.log,SDM_REPORT_STAGE=$(STAGE) SDM_REPORT=$(STAGE)_ss_eco \
+	  SDM_CLK_PERIOD=833.333)
+	$(call run_layout,flow/report.tcl,$(BUILD)/$(STAGE)_ff.log,SDM_REPORT_STAGE=$(STAGE) SDM_REPORT=$(STAGE)_ff SDM_CORNERS=fast)
+	@head -4 $(BUILD)/$(STAGE)_ss.rpt $(BUILD)/$(STAGE)_ss_eco.rpt $(BUILD)/$(STAGE)_ff.rpt
 
 # ============================================================================
 # Checks
 # ============================================================================
 
 check-floorplan: $(BUILD)/3_place.odb
-	python3 scripts/check_floorplan.py --def $(BUILD)/3_place.def --settings flow/settings.tcl \
+	python3 scripts/check_floorplan.py --def $(BUILD)/3_place.def --settings flow/settings.tcl --lanes $(LANES) \
 	  --lef $(SDM_TECH_LEF) $(SDM_CELL_LEFS) $(SDM_MACRO_LEFS)
 
 # The check must fail on a layout that breaks the floorplan rules.
 test-floorplan-check:
-	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings flow/settings.tcl \
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings flow/settings.tcl --lanes 2 \
 	    --lef $(SDM_TECH_LEF) $(SDM_CELL_LEFS) $(SDM_MACRO_LEFS) > $(BUILD)/floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan.py passed a bad floorplan"; exit 1; \
 	fi
@@ -173,6 +237,32 @@ lock-design:
 equiv: $(BUILD)/3_place.odb
 	$(run_equiv)
 
+# Port registers of the built tree against the 1.2 GHz bounds, at SS and FF.
+# The routed layout is measured with sign-off's own parasitics where a whole
+# run has extracted this same layout, else with an estimate.
+SIGNOFF_SPEF := build/signoff/sdm/parasitics/SS.spef
+CLOCK_SPEF    = $(shell test $(SIGNOFF_SPEF) -nt $(BUILD)/6_final.def 2> /dev/null && echo $(SIGNOFF_SPEF))
+
+clock-check: $(BUILD)/6_final.odb
+	python3 scripts/check_clock.py --layout $(BUILD)/6_final.def $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF)) \
+	  --out $(BUILD)/clock --period 833.333 --bound clk=41.6 --bound aclk=83.3
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# One whole run at a time: it takes about 20 minutes and 5 GB. The
+# project's own netlist checks run on the final netlist after it, all of
+# them even where one fails, and the target fails if any part fails.
+NETLIST   := $(BUILD)/6_final.v
+CHECK_DIR := $(BUILD)/checks
+
+signoff: $(BUILD)/6_final.gds $(SDM_MACRO_LIBS)
+	@status=0; signoff run signoff/sdm.toml || status=1; \
+	  $(MAKE) --no-print-directory --keep-going signoff-scripts || status=1; exit $$status
+
+signoff-scripts: $(BUILD)/6_final.odb clock-check scan-shift test-scan-shift four-state test-four-state
+
 # ============================================================================
 # Simulation
 # ============================================================================
@@ -190,5 +280,21 @@ sim:
 design-files:
 	python3 scripts/check_design_files.py design.json rtl
 
+include tools/sim.mk
+
 clean:
 	rm -rf $(BUILD) $(SCRATCH)
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+.PHONY: test model-test function
+
+test: model-test function ci
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model
+
+function:
+	signoff run signoff/sdm.toml --only lock,design,bench --out build/signoff/function

@@ -21,19 +21,22 @@ the label path turns north to the PCS pins.
 1.1 Outline
 -----------
 
-The outline is given in the table below. Coordinates in this document are
-die coordinates in microns.
+The outline for each lane count is given in the table below. The flow
+takes the outline of the lane count that the RTL's default gives.
+Coordinates in this document are die coordinates in microns, and the
+positions given in sections 1.3 to 1.5 are those of ``LANES = 2``.
 
-==========================  ===========================================
-Item                        Value
-==========================  ===========================================
-Core                        189.972 x 126.630 um (3,518 sites x 469 rows)
-Core aspect                 1.500 : 1
-Core area                   24,056 um2
-Margin, core to die         2.16 um on every side
-Die                         194.292 x 130.950 um
-Site, row height            0.054 um, 0.270 um
-==========================  ===========================================
+==========================  ===============================  ===============================
+Item                        ``LANES = 2``                    ``LANES = 3``
+==========================  ===============================  ===============================
+Core                        189.972 x 126.630 um             194.832 x 129.870 um
+Sites x rows                3,518 x 469                      3,608 x 481
+Core aspect                 1.500 : 1                        1.500 : 1
+Core area                   24,056 um2                       25,303 um2
+Margin, core to die         2.16 um on every side            2.16 um on every side
+Die                         194.292 x 130.950 um             199.152 x 134.190 um
+Site, row height            0.054 um, 0.270 um               0.054 um, 0.270 um
+==========================  ===============================  ===============================
 
 1.2 Core size
 -------------
@@ -41,30 +44,37 @@ Site, row height            0.054 um, 0.270 um
 The core is sized so that the routed database reads 56% utilization, with
 utilization counted as standard cells (taps, clock tree, repair and hold
 cells included, fill excluded) plus macros, over the core. It starts from
-the placed scan netlist with ``LANES = 2``, that is after the scan flop
-swap, the stitching and the repair of placement. A stated allowance of 30%
-of that cell area covers the clock tree, hold buffers and repair after the
-tree. Most of the allowance is hold. Each fakeram input needs about 50 ps of
-hold at every corner, and the macros have about 2,200 input pins.
+the placed scan netlist, that is after the scan flop swap, the stitching,
+the port buffers and the repair of placement. An allowance on that cell
+area covers the clock tree, hold buffers and repair after the tree.
 
-The derivation is given in the table below.
+The ``LANES = 2`` outline was derived with an allowance of 30%, mostly for
+hold, since each fakeram input needs about 50 ps of hold at every corner
+and the macros have about 2,200 input pins. The routed database reads
+51.3% instead. The tree, about 2,500 hold buffers and the repair after the
+tree took only 6.5% of the placed cell area, and 5.9% with three lanes, so
+the ``LANES = 3`` outline is derived with an allowance of 6%.
 
-==================================================  ===========
-Item                                                Area, um2
-==================================================  ===========
-Standard cells of the placed scan netlist           4,632
-Allowance for tree, hold and repair (30%)           1,390
-Tap cells                                           130
-Macros, 16 x 6.08 x 16.8 and 4 x 16.72 x 84         7,252
-Total at routing                                    13,404
-Core at 56%                                         23,936
-Core as built, 3,518 sites x 469 rows               24,056
-==================================================  ===========
+The derivations are given in the table below. The ``LANES = 3`` column is
+taken from a trial run to routing in that outline.
 
-The placed database reads 49.9%, and the routed one is expected at 55.7%.
-A core of 23,936 um2 at 1.5:1 is 189.5 x 126.3 um, which is rounded up to
-whole sites and rows. The outline must be derived again when the expected
-routed utilization leaves 56 +/- 2%, which the floorplan check flags.
+==================================================  ===========  ===========
+Item, um2                                           LANES = 2    LANES = 3
+==================================================  ===========  ===========
+Standard cells of the placed scan netlist           4,658        6,419
+Allowance for tree, hold and repair                 1,397 (30%)  385 (6%)
+Tap cells                                           130          137
+Macros, 16 x 6.08 x 16.8 and 4 x 16.72 x 84         7,252        7,252
+Total at routing                                    13,437       14,193
+Core at 56%                                         23,995       25,345
+Core as built                                       24,056       25,303
+Standard cells after routing                        4,960        6,799
+Utilization after routing                           51.3%        56.1%
+==================================================  ===========  ===========
+
+A core at 56% and 1.5:1 is rounded to whole sites and rows. The outline
+must be derived again when the expected routed utilization leaves
+56 +/- 2%, which the floorplan check flags.
 
 1.3 Interleaver banks
 ---------------------
@@ -244,6 +254,81 @@ Given on ``aclk`` as well, its 40% of the ``aclk`` period would leave only
 Cell and net delays are derated by 5% early and late. The two fakeram
 macros have typical views only and are derated by 10%.
 
+2.4 Clock trees
+---------------
+
+Both trees are built from LVT buffers (``BUFx4``, ``BUFx8`` and
+``BUFx12f``, with a ``BUFx16f`` root), with clock wires priced as M5 and a
+skew limit of 30 ps. The limit keeps the port registers within the 1.2 GHz
+bounds of 41.6 ps (``clk``) and 83.3 ps (``aclk``) around their mean,
+because the tree is frozen before the ECO. The tree is built through the
+RTL's clock gates, which stay where the RTL puts them. ``scan_en`` reaches
+its 6,407 pins through a buffer tree of 427 cells in 12 levels, which the
+repair of placement builds.
+
+Each macro clock pin loads 25 fF, as much as fifty flops. The macros'
+clock pins are therefore taken off ``clk`` before the tree is built, and
+each macro then gets a ``BUFx12f`` of its own. That buffer hangs on the
+ungated branch nearest the macro, two levels above the flops rather than
+one, because it drives a larger load over a longer wire than a leaf buffer
+does. The macro clock pins then arrive between 191 and 210 ps at SS,
+against the flops' mean of 188 ps, and setup into the macros keeps over
+200 ps.
+
+``aclk`` has its own tree of 182 registers, far shorter than that of
+``clk``. Buffers at the ``aclk`` root (``BUFx4_ASAP7_75t_L``) bring its mean
+arrival to that of ``clk``. The placement estimate prices the trunks of
+``clk`` about 15 ps slower than extraction does, so the gap is measured on
+a trial route of the built tree and the buffers are counted by the
+estimate. A buffer is added while the gap exceeds half the delay of the
+last one.
+
+The trees of the routed ``LANES = 2`` database are given in the table
+below, from extraction of the final layout. Spread is the largest distance
+of a port register from the mean arrival of all registers of its clock.
+
+=======  =========  ============  ============  ============  =========  ===========================
+Clock    Sinks      Buffers       Arrival, SS   Arrival, FF   Skew, SS   Port register spread, SS
+=======  =========  ============  ============  ============  =========  ===========================
+clk      6,118      307 + 20      188.0 ps      111.4 ps      35.0 ps    22.8 ps (bound 41.6 ps)
+aclk     182        11 + 5        197.7 ps      116.6 ps      5.7 ps     3.8 ps (bound 83.3 ps)
+=======  =========  ============  ============  ============  =========  ===========================
+
+The second figure under Buffers counts the macro buffers of ``clk`` and the
+root buffers of ``aclk``.
+
+2.5 Repair after the tree
+-------------------------
+
+Once the tree is built, the constraints are read again so that every port
+budget counts from the registers' mean arrival. Setup is then repaired at
+SS with a margin of 50 ps, because the ECO to 833.3 ps starts from this
+database, and hold at SS and FF with a margin of 10 ps. The steps of setup
+repair that move the tree are left out. A hold buffer can land in front of
+a fakeregfile mask bus of 15 pins at 5 fF each, so the slew and load limits
+are repaired again after hold. After global routing the same repair runs
+again, on parasitics estimated from the global routes. After detailed
+routing, hold is checked once more on the extracted routes. The estimates
+miss some hold paths into the candidate macros and from the ports by a few
+ps, so ends under 5 ps get buffers, which are placed and routed
+incrementally.
+
+The results are given in the table below. No endpoint fails at 833.3 ps.
+
+==================================  ===============  ===============
+Item                                After the tree   Routed, extracted
+==================================  ===============  ===============
+Setup slack, SS, 869.6 ps           57.1 ps          66.4 ps
+Setup slack, SS, 833.3 ps           20.8 ps          22.1 ps
+Hold slack, SS                      25.7 ps          27.2 ps
+Hold slack, FF                      9.6 ps           7.8 ps
+Hold buffers added                  1,367            1,100
+==================================  ===============  ===============
+
+The routed figures at 869.6 ps are sign-off's. The others are the flow's
+own, estimated from the placement after the tree and extracted after
+routing.
+
 3. Scan
 =======
 
@@ -256,7 +341,10 @@ gates take ``scan_en`` as their test enable in the RTL.
 The chains are stitched by location after the first global placement.
 The flops of each clock are ordered along a serpentine of horizontal bands
 10.8 um high, and the ``clk`` order is cut into seven chains of equal
-length. No chain crosses clocks. The chains are listed in the table below.
+length. No chain crosses clocks. Each chain ends on a flop with a
+synchronous reset, so that its ``scan_out`` is known once the block is
+reset with ``scan_en`` low. Where the last flop of a chain has no reset, it
+trades places with the nearest reset flop that ends no chain. The chains are listed in the table below.
 
 =========  ========  ==================  ==================
 Chains     Clock     Flops per chain     Ports
@@ -267,3 +355,43 @@ Chains     Clock     Flops per chain     Ports
 
 Until the chains are stitched, the scan input of each flop is tied to its
 own output, which keeps every scan input timed.
+
+4. Routing
+==========
+
+Signals are routed on M2 to M7 and the clock trees on M4 to M7, and M8 and
+M9 carry only the grid. Global routing derates every layer by 25%. At that
+derating the congestion map shows two horizontal gcell edges one track
+over, at the east wall of the first candidate channel where the macro pins
+enter it, both with free tracks left, and detailed routing clears them.
+The overall use is 11.5% of the derated tracks, and 18.7% on M6, the
+fullest layer, so no layer gets a derating of its own. Global routing stops on any overflow, and detailed routing starts
+only when the repaired slack at global routing is within 10 ps of closure.
+The kit has no antenna rules and no diode cell, so the antenna check must
+find nothing.
+
+The routed ``LANES = 2`` database is summarized in the table below.
+
+==================================  ===================================
+Item                                Value
+==================================  ===================================
+Wire length                         197,935 um
+Vias                                310,733
+M2 to M7                            32,755 / 52,936 / 42,562 / 25,873 /
+                                    33,631 / 10,178 um
+Router violations                   0, after 6 iterations
+==================================  ===================================
+
+5. Final views
+==============
+
+Every gap in the rows is filled with filler and decap cells of the Vt of
+its neighbours. The decaps draw M1 inside the cell, which never meets a
+route because the router reaches the pins by vias alone. The final
+netlist is written without taps and fill.
+
+The GDS is merged from the final DEF and the kit's cell layouts of all
+three Vts. The kit ships no layout of ``fakeram_256x128`` and
+``fakeregfile_32x46``, so they stay empty cells, which sign-off takes as
+black boxes by their LEF pins. The port labels are written on the pins'
+own layers.

@@ -28,6 +28,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Setup is repaired with a margin, so that the ECO at 833.3 ps starts near
 # closure and the tree's skew has room.
 estimate_parasitics -placement
+buffer_ports
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement

@@ -29,6 +29,44 @@ proc serpentine {flops band_height} {
   return [lmap entry $sorted { lindex $entry 3 }]
 }
 
+# Each chain ends on a flop with a synchronous reset ($_SDFF* in the
+# synthesized names), so that scan_out is known once the block is reset,
+# with scan_en low. A chain whose last flop has none swaps it for the
+# nearest reset flop of any chain of its clock that ends no chain.
+proc end_chains_on_reset_flops {chains} {
+  set ends [lmap chain $chains { lindex $chain end }]
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    set last [lindex $chains $index end]
+    if {[string match {*$_SDFF*} [$last getName]]} {
+      continue
+    }
+    lassign [$last getLocation] x y
+    set best {}
+    for {set other 0} {$other < [llength $chains]} {incr other} {
+      set position 0
+      foreach inst [lindex $chains $other] {
+        if {[string match {*$_SDFF*} [$inst getName]] && $inst ni $ends} {
+          lassign [$inst getLocation] inst_x inst_y
+          set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+          if {$best eq {} || $distance < [lindex $best 0]} {
+            set best [list $distance $other $position]
+          }
+        }
+        incr position
+      }
+    }
+    if {$best eq {}} {
+      error "no reset flop left to end scan chain $index on"
+    }
+    lassign $best distance other position
+    set swapped [lindex $chains $other $position]
+    lset chains $other $position $last
+    lset chains $index end $swapped
+    lset ends $index $swapped
+  }
+  return $chains
+}
+
 proc net_of {block name} {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -114,11 +152,16 @@ if {$all_flops != [llength $clk_flops] + [llength $aclk_flops]} {
 
 set ordered [serpentine $clk_flops $scan_band_height]
 set length  [expr {([llength $ordered] + $scan_chains_clk - 1) / $scan_chains_clk}]
+set chains  {}
 for {set chain 0} {$chain < $scan_chains_clk} {incr chain} {
-  set members [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-  stitch_chain $block $chain $members $buffer_master
-  puts [format "scan chain %d: %5d flops on clk" $chain [llength $members]]
+  lappend chains [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
 }
-set members [serpentine $aclk_flops $scan_band_height]
+set chains [end_chains_on_reset_flops $chains]
+for {set chain 0} {$chain < $scan_chains_clk} {incr chain} {
+  set members [lindex $chains $chain]
+  stitch_chain $block $chain $members $buffer_master
+  puts [format "scan chain %d: %5d flops on clk, ending on %s" $chain [llength $members] [[lindex $members end] getName]]
+}
+set members [lindex [end_chains_on_reset_flops [list [serpentine $aclk_flops $scan_band_height]]] 0]
 stitch_chain $block $scan_chains_clk $members $buffer_master
-puts [format "scan chain %d: %5d flops on aclk" $scan_chains_clk [llength $members]]
+puts [format "scan chain %d: %5d flops on aclk, ending on %s" $scan_chains_clk [llength $members] [[lindex $members end] getName]]

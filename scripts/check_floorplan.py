@@ -384,7 +384,7 @@ def check_scan(design, lef, settings, report):
                     ports.append(pin.replace("\\", ""))
                 elif inst in flops and pin == "SI":
                     found.append(inst)
-                elif inst not in flops and direction(inst, pin) == "INPUT" and re.match(r"^(BUF|INV|HB)", components[inst]["master"]):
+                elif inst not in flops and direction(inst, pin) == "INPUT" and re.match(r"^(BUF|INV|HB|CKINV)", components[inst]["master"]):
                     queue.append(pin_net.get((inst, "Y")))
         return found, ports
 
@@ -433,9 +433,15 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--lanes", type=int, required=True, help="lane count, which picks the outline")
     arguments = parser.parse_args()
     try:
         settings = read_settings(arguments.settings)
+        for key in ("core_sites", "core_rows", "routing_allowance"):
+            lane_key = "%s_%d" % (key, arguments.lanes)
+            if lane_key not in settings:
+                raise Failure("%s has no %s" % (arguments.settings, lane_key))
+            settings[key] = settings[lane_key]
         lef = read_lef(arguments.lef)
         design = read_def(arguments.def_file)
     except (OSError, Failure) as error:
