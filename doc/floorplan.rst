@@ -21,22 +21,21 @@ the label path turns north to the PCS pins.
 1.1 Outline
 -----------
 
-The outline for each lane count is given in the table below. The flow
-takes the outline of the lane count that the RTL's default gives.
-Coordinates in this document are die coordinates in microns, and the
-positions given in sections 1.3 to 1.5 are those of ``LANES = 2``.
+The outline is given in the table below. Coordinates in this document are
+die coordinates in microns.
 
-==========================  ===============================  ===============================
-Item                        ``LANES = 2``                    ``LANES = 3``
-==========================  ===============================  ===============================
-Core                        189.972 x 126.630 um             194.832 x 129.870 um
-Sites x rows                3,518 x 469                      3,608 x 481
-Core aspect                 1.500 : 1                        1.500 : 1
-Core area                   24,056 um2                       25,303 um2
-Margin, core to die         2.16 um on every side            2.16 um on every side
-Die                         194.292 x 130.950 um             199.152 x 134.190 um
-Site, row height            0.054 um, 0.270 um               0.054 um, 0.270 um
-==========================  ===============================  ===============================
+==========================  ===============================
+Item                        Value
+==========================  ===============================
+Core                        181.818 x 121.230 um
+Sites x rows                3,367 x 449
+Core aspect                 1.500 : 1
+Core area                   22,042 um2
+Margin, core to die         2.16 um on every side
+Die                         186.138 x 125.550 um
+Die area                    23,370 um2
+Site, row height            0.054 um, 0.270 um
+==========================  ===============================
 
 1.2 Core size
 -------------
@@ -48,33 +47,31 @@ the placed scan netlist, that is after the scan flop swap, the stitching,
 the port buffers and the repair of placement. An allowance on that cell
 area covers the clock tree, hold buffers and repair after the tree.
 
-The ``LANES = 2`` outline was derived with an allowance of 30%, mostly for
-hold, since each fakeram input needs about 50 ps of hold at every corner
-and the macros have about 2,200 input pins. The routed database reads
-51.3% instead. The tree, about 2,500 hold buffers and the repair after the
-tree took only 6.5% of the placed cell area, and 5.9% with three lanes, so
-the ``LANES = 3`` outline is derived with an allowance of 6%.
+The first outline was derived with an allowance of 30%, mostly for hold,
+since each fakeram input needs about 50 ps of hold at every corner and the
+macros have about 2,200 input pins. That database read 51.3% after
+routing. The tree, about 2,500 hold buffers and the repair after the tree
+took only 6.5% of the placed cell area, so the outline is derived with an
+allowance of 6%.
 
-The derivations are given in the table below. The ``LANES = 3`` column is
-taken from a trial run to routing in that outline.
+The derivation is given in the table below.
 
-==================================================  ===========  ===========
-Item, um2                                           LANES = 2    LANES = 3
-==================================================  ===========  ===========
-Standard cells of the placed scan netlist           4,658        6,419
-Allowance for tree, hold and repair                 1,397 (30%)  385 (6%)
-Tap cells                                           130          137
-Macros, 16 x 6.08 x 16.8 and 4 x 16.72 x 84         7,252        7,252
-Total at routing                                    13,437       14,193
-Core at 56%                                         23,995       25,345
-Core as built                                       24,056       25,303
-Standard cells after routing                        4,960        6,799
-Utilization after routing                           51.3%        56.1%
-==================================================  ===========  ===========
+==================================================  ===========
+Item, um2                                           Value
+==================================================  ===========
+Standard cells of the placed scan netlist           4,658
+Allowance for tree, hold and repair (6%)            279
+Tap cells                                           125
+Macros, 16 x 6.08 x 16.8 and 4 x 16.72 x 84         7,252
+Total at routing                                    12,314
+Core at 56%, 1.5 : 1                                21,989
+Core as built, whole sites and rows                 22,042
+Standard cells and taps after routing               5,139
+Utilization after routing                           56.2%
+==================================================  ===========
 
-A core at 56% and 1.5:1 is rounded to whole sites and rows. The outline
-must be derived again when the expected routed utilization leaves
-56 +/- 2%, which the floorplan check flags.
+The outline must be derived again when the expected routed utilization
+leaves 56 +/- 2%, which the floorplan check flags.
 
 1.3 Interleaver banks
 ---------------------
@@ -95,9 +92,9 @@ Item                                        Value
 Pair width, 2 x 6.08 + 20                   32.16 um
 Array width, 2 pairs                        64.32 um
 Array height, 4 x 16.8                      67.20 um
-Array, x                                    127.764 to 192.084
-Array, y (centred in the core)              31.872 to 99.072
-Channels, x                                 133.844 to 153.844, 166.004 to 186.004
+Array, x                                    119.610 to 183.930
+Array, y (centred in the core)              29.184 to 96.384
+Channels, x                                 125.69 to 145.69, 157.85 to 177.85
 ==========================================  ===============================
 
 The array stands flush with the east edge of the core, less the 0.048 um
@@ -120,34 +117,37 @@ Item                                        Value
 ==========================================  ===============================
 Group width, 4 x 16.72 + 2 x 14             94.88 um
 Gap to the bank array                       8.04 um
-Group, x                                    24.840 to 119.720
-Group, y (top on the north row)             44.592 to 128.592
-Channels, x                                 41.56 to 55.56, 89.00 to 103.00
+Group, x                                    16.686 to 111.566
+Group, y (top on the north row)             39.168 to 123.168
+Channels, x                                 33.406 to 47.406, 80.846 to 94.846
 ==========================================  ===============================
 
-The core width is taken up from west to east by a west strip of 22.68 um,
+The core width is taken up from west to east by a west strip of 14.53 um,
 the candidate store (94.88 um), the gap (8.04 um) and the bank array
-(64.32 um). The 84 um macros leave a band of 42.43 um along the south edge
+(64.32 um). The 84 um macros leave a band of 37.0 um along the south edge
 for the lanes.
 
 1.5 Regions
 -----------
 
 The regions of free core and the standard cells placed in each are listed
-in the table below. Cell areas are those of the placed database, taps
-excluded.
+in the table below, from the routed base database, counted by
+``scripts/floorplan_regions.py`` (taps and fill excluded, a cell counted in
+the region that holds its centre).
 
-==================  ==================  ========  ==========  =======  ======================================
-Region              Size, um            Area      Cells       Density  Flops placed there
-==================  ==================  ========  ==========  =======  ======================================
-South band          125.60 x 42.43      5,330     2,253       42%      lanes, point FIFO, estimators, counters
-West strip          22.68 x 84.20       1,910     180         9%       input stage, slicers, FIFO slots
-Candidate channels  2 x 14.00 x 84.20   2,358     716         30%      candidate data, last lane stages
-Gap strip           8.04 x 84.20        677       121         18%      resolver output skid
-Bank channels       2 x 20.00 x 67.20   2,688     799         30%      bank write registers, LLR skid buffer
-North-east          64.37 x 29.72       1,913     178         9%       resolver
-South-east          64.37 x 29.71       1,913     385         20%      LLR skid buffer, last lane stages
-==================  ==================  ========  ==========  =======  ======================================
+=====================  ==================  ========  ======  ==========  =======
+Region                 Size, um            Area      Cells   Cell area   Density
+=====================  ==================  ========  ======  ==========  =======
+South band             117.45 x 37.01      4,347     13,787  2,087       48%
+West strip             14.53 x 84.22       1,223     1,028   206         17%
+Candidate channel 1    14.00 x 84.22       1,179     933     171         15%
+Candidate channel 2    14.00 x 84.22       1,179     4,008   571         48%
+Gap strip              8.04 x 84.22        677       1,252   185         27%
+Bank channel 1         20.00 x 67.20       1,344     4,908   674         50%
+Bank channel 2         20.00 x 67.20       1,344     3,734   602         45%
+North-east             64.37 x 27.01       1,738     1,241   225         13%
+South-east             64.37 x 27.02       1,739     2,117   291         17%
+=====================  ==================  ========  ======  ==========  =======
 
 1.6 Keep-outs
 -------------

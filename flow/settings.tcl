@@ -14,9 +14,9 @@ set row_height            0.270
 set core_margin           2.160
 set core_aspect           1.5
 set target_utilization    0.56
-set core_sites_2          3518
-set core_rows_2           469
-set routing_allowance_2   0.30
+set core_sites_2          3367
+set core_rows_2           449
+set routing_allowance_2   0.06
 set core_sites_3          3608
 set core_rows_3           481
 set routing_allowance_3   0.06
