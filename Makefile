@@ -297,4 +297,4 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider model
 
 function:
-	signoff run signoff/sdm.toml --only lock,design,bench --out build/signoff/function
+	signoff run signoff/sdm.toml --only lock,design,bench,coverage,mutants --out build/signoff/function

@@ -1,0 +1,19 @@
+================
+Genesee-SDM runs
+================
+
+Each run that decided something is listed below, with the stage it
+reached and its figures at the slow corner. WNS and TNS are setup figures
+at the base period of 869.565 ps, hold is the worst of SS and FF, and area
+is the core area. A record of each run stands beside this table.
+
+===  ========================  ==========  ========  =====  ========  ========  =====  ========  ====================
+Run  What                      Stage       WNS, ps   TNS    Hold, ps  Overflow  DRC    Area um2  Verdict
+===  ========================  ==========  ========  =====  ========  ========  =====  ========  ====================
+01   trial netlist             placement   +45.7     0      -10.2     1 track   \-     24,056    placed, early PASS
+02   lane count                bench       \-        \-     \-        \-        \-     \-        LANES = 2
+03   first routed database     GDS         +42.7 to  0      +2.8 to   0         0      24,056    FAIL, then record
+                                           +66.4            +7.8                                 only
+04   outline at 56%            GDS         +62.8     0      +9.4      0         0      22,042    SIGNOFF PASS
+05   ECO to 1.2 GHz, round 1   GDS         see 05    \-     \-        \-        \-     22,042    see 05
+===  ========================  ==========  ========  =====  ========  ========  =====  ========  ====================

@@ -1,0 +1,14 @@
+name,figure,value
+sdm,bench_frame_ns,320
+sdm,cell_area_um2,5012.25
+sdm,core_area_um2,22041.8
+sdm,die_area_um2,23369.6
+sdm,excepted_endpoints,0
+sdm,exceptions,1
+sdm,hold_slack_ns,0.009443
+sdm,period_ns,0.869565
+sdm,power_mw,33.6433
+sdm,setup_slack_ns,0.062758
+sdm,synth_cells,27156
+sdm,timed_endpoints,36447
+sdm,wire_length_um,203055
