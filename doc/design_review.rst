@@ -9,8 +9,8 @@ The plan was reviewed against the requirements alone, in three passes:
 ordinary operation, limits, errors and mode changes, and budgets. Each
 finding below was shown with a failing case. The table gives the fix that
 the specification now carries, or the reason for none, and the test or run
-that covers it. Where the covering test has not run yet, the last column
-says so.
+that covers it. R18 was found later, in the bench runs of the trial
+netlist, and is given in the same form.
 
 2. Findings
 ===========
@@ -20,27 +20,28 @@ The findings are listed below by number.
 ====  ========  ==================================  ====================================  ==============================
 ID    Severity  Failing case                        Fix                                   Covered by
 ====  ========  ==================================  ====================================  ==============================
-R1    serious   Candidate macros on the north edge  The groups share no x range. The      Placed trial netlist (no
-                and a 4 x 4 bank array both in the  banks stand against the east edge     overlap, no illegal macro) and
-                east half leave about 11 um for     with 20 um channels and the           the floorplan check in CI
-                four channels at 205 x 137 um.      candidate store along the north edge  (macro positions, orientation,
-                                                    west of them. The fit is derived in   channel widths).
-                                                    the floorplan document.
-R2    serious   The kit's fakeram Liberty charges   Sign-off reads build-time copies of   First full sign-off run, macro
-                1.345 pJ per clock edge, so the 20  both views with the power groups      power 19.6 mW (not run yet).
+R1    serious   Candidate macros on the north edge  The groups share no x range. The      Placed and routed base
+                and a 4 x 4 bank array both in the  banks stand against the east edge     database with no overlap or
+                east half leave about 11 um for     with 20 um channels and the           illegal macro (sign-off macros
+                four channels at 205 x 137 um.      candidate store along the north edge  and placement, run 04) and the
+                                                    west of them. The fit is derived in   floorplan check in CI (macro
+                                                    the floorplan document.               positions, orientation,
+                                                                                          channel widths).
+R2    serious   The kit's fakeram Liberty charges   Sign-off reads build-time copies of   Base sign-off, run 04: macro
+                1.345 pJ per clock edge, so the 20  both views with the power groups      power 19.6 mW, IR drop 1.66%.
                 macros count 133.5 mW instead of    removed and the timing unchanged.
                 19.6 mW and IR drop is judged at
                 the wrong load.
-R3    serious   The port-register skew bound is     The base tree is built and checked    Clock skew script on the base
+R3    serious   The port-register skew bound is     The base tree is built and checked    Clock check on the base
                 43.5 ps at the base period and      to the 1.2 GHz bounds (41.6 ps on     database with the 1.2 GHz
-                41.7 ps at 1.2 GHz, and the tree    clk, 83.3 ps on aclk).                bounds (not run yet).
-                is frozen before the ECO.
+                41.7 ps at 1.2 GHz, and the tree    clk, 83.3 ps on aclk).                bounds, run 04: 25.4 ps on
+                is frozen before the ECO.                                                 clk.
 R4    serious   A decoder that takes a frame        The allowances are stated in port     Bench run allowance: at the
-                within one frame period still       cycles from the block's own events,   bounds no drop, just beyond
-                holds buffer 0 when frame 2         derived from two buffers and four     them drops counted.
+                within one frame period still       cycles from the block's own events,   bounds no drop, one cycle
+                holds buffer 0 when frame 2         derived from two buffers and four     beyond them a drop counted.
                 arrives, so half the frames drop.   slots (specification, section 8.4).
-R5    serious   A registered ready input sends an   Each ready input drives the load      Bench run stalls.
-                AXI read response twice, or loses   enables of its channel's output and
+R5    serious   A registered ready input sends an   Each ready input drives the load      Bench runs stalls (seeds 3 and
+                AXI read response twice, or loses   enables of its channel's output and   4).
                 an LLR beat when ready falls for    skid registers. Inputs with a ready
                 one cycle.                          output have two-entry skid buffers.
 R6    serious   Pairing decoded frames by order     Tags carry the candidate slot.        Bench runs decoder_errors and
@@ -49,51 +50,51 @@ R6    serious   Pairing decoded frames by order     Tags carry the candidate slo
                 decoded frame.                      padded and long ones cut. The
                                                     decoder and PCS are reset with
                                                     rst_n.
-R7    serious   A clock gate that opens only on a   Every gate's enable includes the      Bench check of estimator and
-                sample never passes the             reset of its own domain.              clip after each reset, gate-
-                synchronous reset, so the                                                 level runs from random starts,
-                estimator stays unknown.                                                  and the four-state run (not
-                                                                                          run yet).
+R7    serious   A clock gate that opens only on a   Every gate's enable includes the      Bench run core_reset, gate-
+                sample never passes the             reset of its own domain.              level runs from random starts
+                synchronous reset, so the                                                 (sign-off gatesim) and the
+                estimator stays unknown.                                                  four-state run, run 04.
 R8    serious   A slip written during a core reset  Core-side accesses are held until     Bench run core_reset (slip
                 gets OKAY and is lost, or shifts    the core reset ends, with ready low   during the reset and in the
                 frame 0.                            once the skid buffer fills.           first aclk cycle after it).
 R9    serious   The locked cell figure of 100,000   Not changed. The requirements give    First synthesis with two and
-                admits up to 150,000 cells.         50,000 cells as an estimate, and the  three lanes, both counts in
-                                                    size is held by choosing LANES        the run records.
-                                                    nearest 50,000 cells.
+                admits up to 150,000 cells.         50,000 cells as an estimate. The      three lanes, both counts in
+                                                    lane count was set by R18, not by     run 01.
+                                                    the cell figure.
 R10   minor     A one-cycle aclk strobe spans two   Counters and sticky bits live in      Bench run overrun (slip on
                 clk edges and slips two beats.      clk. Commands cross as a toggle       both aclk phases).
                                                     turned into one clk cycle.
 R11   minor     35 ps of base margin against a      The base is repaired with about 50    Base database timed at 833.3
-                36.3 ps period cut leaves near-     ps of margin, and the endpoints       ps (not run yet).
-                critical paths failing at 1.2 GHz.  failing at 833.3 ps are counted
+                36.3 ps period cut leaves near-     ps of margin, and the endpoints       ps, run 03: no failing
+                critical paths failing at 1.2 GHz.  failing at 833.3 ps are counted       endpoint (+22.1 ps).
                                                     before the freeze.
-R12   minor     368 cycles at 0.8696 ns is 320.01   The constraints and the bench use     Bench run workload (frame_ns).
-                ns.                                 exactly 869.565 ps.
+R12   minor     368 cycles at 0.8696 ns is 320.01   The constraints and the bench use     Bench run workload: frame_ns
+                ns.                                 exactly 869.565 ps.                   319.9999.
 R13   minor     A beat every second cycle passes    The workload drives the real cadence  Bench runs workload and spare.
                 whatever happens.                   and fails on any overrun, erasure or
                                                     drop.
-R14   minor     An outline sized from the placed    The outline is sized from the placed  Utilization script on the
-                scan netlist reads 58 to 63% after  netlist plus a stated allowance.      routed base database (not run
-                tree and repair cells.                                                    yet).
+R14   minor     An outline sized from the placed    The outline is sized from the placed  Routed base database, run 04:
+                scan netlist reads 58 to 63% after  netlist plus a stated allowance.      56.2% (the first outline, with
+                tree and repair cells.                                                    too large an allowance, read
+                                                                                          51.3% in run 03).
 R15   minor     Erasures of a lost beat meet the    Erasures are issued in point order    Bench run overrun.
                 lanes' writes in one bank and in    through the lanes' write slots.
                 the single-port candidate macro.
 R16   minor     With a two-stage reset, port        Port handshake registers are reset    Bench run core_reset.
                 handshakes stay high for two edges  from the pin and both stages.
                 after the reset is sampled.
-R17   minor     A mean cleared to zero gives the    The estimate starts at the smallest   Bench run core_reset (first
-                largest LLR scale after a reset.    scale (E = 0x8000).                   frame after the reset).
-R18   serious   The plan sizes the block by LANES   LANES is 2. A third lane adds no      Synthesis with both values and
-                and states that three lanes finish  sustained or burst throughput and     bench runs spare and overrun
-                a frame in 171 cycles. The          would be logic added only to reach a  with three lanes (run records,
-                candidate store writes one word of  size. The trial netlist has 27,379    trial netlist).
-                two points a cycle into the         cells with two lanes and 38,479 with
-                single-port macro of the frame, so  three, against the plan's estimate
-                three lanes overflow its write      of 50,000.
-                queue under overrun (the trial
-                bench's overrun run failed with 17
-                errors), and a throttle to two
-                points a cycle makes the third
-                lane idle.
+R17   minor     A mean cleared to zero gives the    The estimate starts at the smallest   Bench run core_reset
+                largest LLR scale after a reset.    scale (E = 0x8000).                   (NOISE_EST read right after
+                                                                                          the reset, first frame after
+                                                                                          it).
+R18   serious   The plan sizes the block by LANES   LANES is 2. A third lane adds no      Synthesis with both values
+                and states that three lanes finish  sustained or burst throughput and     (run 01) and the bench with
+                a frame in 171 cycles. The          would be logic added only to reach a  three lanes (run 02).
+                candidate store writes one word of  size.
+                two points a cycle into the
+                single-port macro of the frame, so
+                three lanes overflow its write
+                queue under overrun, and a
+                throttle to two points a cycle
+                makes the third lane idle.
 ====  ========  ==================================  ====================================  ==============================

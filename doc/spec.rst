@@ -573,3 +573,33 @@ last decoded beat accepted to ``pcs_last`` accepted, ``pcs_ready`` high       35
 ============================================================================  ==========
 
 The latencies are the same with two and three lanes.
+
+12. Floorplan and outline
+=========================
+
+The outline was fixed at RTL freeze from the placed scan netlist with an
+allowance of 6% for the clock tree, hold and repair cells, so that the
+routed base database reads 56% utilization (standard cells with taps,
+tree, repair and hold cells, fill excluded, plus macros, over the core).
+The derivation, the macro positions and the cell area of each region are
+given in the Genesee-SDM floorplan and clocking document, section 1.
+
+The outline is given in the table below.
+
+====================  ==========================
+Item                  Value
+====================  ==========================
+Core                  181.818 x 121.230 um
+Core area             22,042 um2
+Core aspect           1.5 : 1
+Die                   186.138 x 125.550 um
+Die area              23,370 um2
+Utilization, routed   56.2%
+====================  ==========================
+
+The 16 interleaver banks stand against the east edge as four columns of
+four, each pair of columns facing a 20 um channel, and the four candidate
+macros stand along the north edge west of them as two face-to-face pairs
+around 14 um channels. The lanes fill the band south of the candidate
+store. Signals route on M2 to M7, and M8 and M9 carry the power straps,
+with the block's supply pins on M9.
