@@ -35,10 +35,16 @@ module sdm_tb;
   localparam int ACTION_REPEAT    = 2;
   localparam int ACTION_SHORT     = 3;
   localparam int ACTION_LONG      = 4;
+  localparam int ACTION_HOLD      = 5;
 
   localparam int PAIR_NOISY       = 0;
   localparam int PAIR_EXACT       = 1;
   localparam int PAIR_WORST       = 2;
+  localparam int PAIR_LOW         = 3;
+
+  // Every nonzero D1 - D0 is a multiple of 256, so below this leading-one
+  // position an LLR that is not 0 is always clipped and the scale is hidden.
+  localparam int SCALE_VISIBLE    = 7;
 
   string  test_name      = "workload";
   int     seed           = 1;
@@ -392,6 +398,7 @@ module sdm_tb;
           beat[24*pair +: 12]      = place_sample(64 * i - 512);
           beat[24*pair + 12 +: 12] = place_sample(64 * j - 512);
         end
+        PAIR_LOW: beat[24*pair +: 24] = low_noise_point(pair);
         default: begin
           beat[24*pair +: 12]      = place_sample(64 * i - 480 + rng_eq.between(-noise_amplitude, noise_amplitude));
           beat[24*pair + 12 +: 12] = place_sample(64 * j - 480 + rng_eq.between(-noise_amplitude, noise_amplitude));
@@ -501,6 +508,14 @@ module sdm_tb;
   real         llr_last_times [$];
   bit          compare_frame_file = 1'b0;
 
+  // reach of the scale, erasures and decoded order
+  bit          scale_reached [16];
+  bit          scale_shown [16];
+  bit          low_kick [4];
+  bit [3:0]    crossing_slots [FIFO_VARIANTS];
+  int          dropped_erasures = 0;
+  bit [3:0]    overtaking_slots = '0;
+
   // output samples of the previous edge, for the hold rule
   logic         last_llr_valid = 1'b0;
   logic         last_llr_ready = 1'b0;
@@ -513,6 +528,50 @@ module sdm_tb;
   logic         last_pcs_last = 1'b0;
   logic         last_bit_ready = 1'b0;
   int           bits_after_fall = 0;
+
+  // Exact levels, off the lattice three times in four, with an offset on x
+  // while the estimate is at positions 7 to 12, where an LLR step of 256 in
+  // D1 - D0 stays below the clip. A pair whose estimate reaches 0 is driven
+  // to the largest error until it stands at position 14 or 15 again.
+  function automatic logic [23:0] low_noise_point(int pair);
+    logic [15:0] mean;
+    int r;
+    int h;
+    int i;
+    int j;
+    int offset;
+    mean = accumulator[pair][23:8];
+    scale_of_mean(mean, r, h);
+    if (mean == 0) low_kick[pair] = 1'b1;
+    else if (h - 5 >= 14) low_kick[pair] = 1'b0;
+    i = rng_eq.below(16);
+    j = rng_eq.below(16);
+    if (low_kick[pair]) return {place_sample(64 * j - 512), place_sample(64 * i - 512)};
+
+    if (rng_eq.chance(75)) j = (j & 14) | (~i & 1);
+    else j = (j & 14) | (i & 1);
+    case (h - 5)
+      7, 8:    offset = 1;
+      9:       offset = rng_eq.between(1, 3);
+      10:      offset = rng_eq.between(2, 4);
+      11:      offset = rng_eq.between(3, 6);
+      12:      offset = rng_eq.between(5, 10);
+      default: offset = 0;
+    endcase
+    if (rng_eq.chance(50)) offset = -offset;
+    return {place_sample(64 * j - 480), place_sample(64 * i - 480 + offset)};
+  endfunction
+
+  function automatic void note_scale(int position, logic [19:0] llrs);
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      int value;
+      value = int'(signed'(llrs[5*bit_index +: 5]));
+      if (value < frame_clip && value > -frame_clip) begin
+        scale_reached[position] = 1'b1;
+        if (value != 0) scale_shown[position] = 1'b1;
+      end
+    end
+  endfunction
 
   function automatic void count_event(int register, int status_bit = -1);
     for (int variant = 0; variant < FIFO_VARIANTS; variant++) begin
@@ -638,6 +697,8 @@ module sdm_tb;
           if (core_model[variant][REG_OVERRUNS] < 16'hFFFF) core_model[variant][REG_OVERRUNS]++;
           core_model[variant][REG_STATUS] |= (1 << BIT_OVERRUN);
           total_erased[variant]++;
+          if (writing_record == null) dropped_erasures++;
+          else if (frame_position < 4) crossing_slots[variant][writing_record.slot] = 1'b1;
         end
       end
     end
@@ -655,6 +716,7 @@ module sdm_tb;
         point = 4 * frame_position + pair;
         scale_of_mean(accumulator[pair][23:8], r, h);
         demap(x, y, r, h, frame_clip, writing_record.llrs[point], writing_record.candidates[point]);
+        if (erased == '0) note_scale(h - 5, writing_record.llrs[point]);
       end
       accumulator[pair] = estimate_update(accumulator[pair], frame_k[pair], slicer_error(x), slicer_error(y));
     end
@@ -749,6 +811,9 @@ module sdm_tb;
       bits_beat = 0;
       if (slot_waiting[tag]) begin
         if (slot_waiting_edge[tag] == cycle) note("decoded frame starts in the cycle its slot begins to wait");
+        for (int slot = 0; slot < 4; slot++) begin
+          if (slot_waiting[slot] && slot_record[slot].number < slot_record[tag].number) overtaking_slots[tag] = 1'b1;
+        end
         bits_resolving = 1'b1;
         bits_record = slot_record[tag];
         slot_waiting[tag] = 1'b0;
@@ -898,6 +963,7 @@ module sdm_tb;
   bit           decoder_file_frame = 1'b0;
   int           decoder_actions [$];
   decoded_frame decoder_queue [$];
+  decoded_frame held_frames [$];
   logic [63:0]  decoder_rx_bits [LLR_BEATS];
   int           decoder_rx_beat = 0;
   int           decoder_rx_frames = 0;
@@ -931,6 +997,7 @@ module sdm_tb;
     action = (decoder_actions.size() > 0) ? decoder_actions.pop_front() : ACTION_NORMAL;
     case (action)
       ACTION_LOSE: ;
+      ACTION_HOLD: held_frames.push_back(frame);
       ACTION_REPEAT: begin
         decoder_queue.push_back(frame);
         decoder_queue.push_back(decoded_copy(frame));
@@ -948,12 +1015,16 @@ module sdm_tb;
       end
       default: decoder_queue.push_back(frame);
     endcase
+    if (action != ACTION_HOLD) begin
+      while (held_frames.size() > 0) decoder_queue.push_back(held_frames.pop_front());
+    end
     decoder_rx_frames++;
   endfunction
 
   always @(posedge clk) begin
     if (rst_n !== 1'b1) begin
       decoder_queue.delete();
+      held_frames.delete();
       decoder_rx_beat = 0;
       decoder_tx_beat = 0;
       decoder_first_valid = -1;
@@ -1177,6 +1248,9 @@ module sdm_tb;
   longint      r_edge [$];
   int          r_id [$];
   longint      last_write_edge = -1000;
+  longint      b_shown_edge = -1000;
+  logic        axi_core_sample = 1'b0;
+  longint      axi_core_reset_edge = -100;
   longint      write_edges [$];
   logic        last_b_valid = 1'b0;
   logic        last_b_ready = 1'b0;
@@ -1249,11 +1323,15 @@ module sdm_tb;
   endfunction
 
   // Commands and status clears act on the core model when the response is
-  // seen. Tests leave a gap of quiet cycles around them.
+  // seen. Tests leave a gap of quiet cycles around them. A command whose
+  // response rose before a core reset began was cleared by that reset.
   function automatic void apply_response(logic [7:0] address, logic [31:0] data, logic [3:0] strobes);
     logic [7:0] offset;
     offset = address & 8'hFC;
-    if (offset == ADDR_COMMAND && strobes[0]) begin
+    if (offset == ADDR_COMMAND && strobes[0] && b_shown_edge < axi_core_reset_edge) begin
+      note($sformatf("command %h carried out at edge %0d, before the core reset seen at %0d", data, b_shown_edge,
+                     axi_core_reset_edge));
+    end else if (offset == ADDR_COMMAND && strobes[0]) begin
       if (data[0]) slips_pending++;
       if (data[1]) clear_counters();
     end
@@ -1307,7 +1385,7 @@ module sdm_tb;
       int register;
       longint first;
       register = core_register_of(address);
-      if (rst_n !== 1'b1 && accept_edge > core_reset_edge + 4) begin
+      if (rst_n !== 1'b1 && accept_edge > axi_core_reset_edge + 4) begin
         if (register != REG_STATUS) begin
           fail($sformatf("core register 0x%02h answered during the core reset", address));
         end else begin
@@ -1327,6 +1405,12 @@ module sdm_tb;
 
   always @(posedge aclk) begin
     bit reset_starts;
+
+    // The AXI side keeps its own record of the core reset edge, because the
+    // clk block may run before or after this one at a shared edge.
+    if (rst_n !== 1'b1 && axi_core_sample === 1'b1) axi_core_reset_edge = cycle;
+    axi_core_sample = rst_n;
+
     reset_starts = (aresetn !== 1'b1) && (axi_samples[0] === 1'b1 || cycle <= 2);
     axi_samples = {axi_samples[1:0], aresetn === 1'b1};
     axi_held_last = axi_held;
@@ -1389,7 +1473,8 @@ module sdm_tb;
         r_id.push_back(reads_done + r_address.size() - 1);
       end
 
-      // write responses
+      // write responses, each carried out at the aclk edge before it is first seen
+      if (s_axi_bvalid === 1'b1 && !(last_b_valid === 1'b1 && last_b_ready !== 1'b1)) b_shown_edge = cycle - 2;
       if (s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1) begin
         if (b_address.size() == 0) begin
           fail("write response with no write");
@@ -1401,7 +1486,7 @@ module sdm_tb;
           if (s_axi_bresp !== write_response(address)) begin
             fail($sformatf("write of 0x%02h: bresp %b, expected %b", address, s_axi_bresp, write_response(address)));
           end
-          if (is_core_register(address) && rst_n !== 1'b1 && cycle > core_reset_edge + 8) begin
+          if (is_core_register(address) && rst_n !== 1'b1 && cycle > axi_core_reset_edge + 8) begin
             fail($sformatf("write of core register 0x%02h answered during the core reset", address));
           end
           if (write_response(address) == RESP_OKAY) apply_response(address, payload[31:0], payload[35:32]);
@@ -1488,8 +1573,8 @@ module sdm_tb;
     deadline = cycle + limit;
     busy = 1'b1;
     while (busy && cycle < deadline) begin
-      busy = eq_busy || label_queue.size() > 0 || decoder_queue.size() > 0 || bits_active ||
-             writes_done != writes_issued || reads_done != reads_issued;
+      busy = eq_busy || label_queue.size() > 0 || decoder_queue.size() > 0 || held_frames.size() > 0 ||
+             bits_active || writes_done != writes_issued || reads_done != reads_issued;
       for (int index = 0; index < llr_queue.size(); index++) begin
         if (llr_queue[index] != writing_record || frame_position == 0) busy = 1'b1;
       end
@@ -1689,6 +1774,41 @@ module sdm_tb;
                      core_model[0][REG_STALES], core_model[0][REG_SHORTS], core_model[0][REG_LONGS],
                      core_model[0][REG_DROPS]));
     end
+
+    // Decoded frames out of order. Every third frame is held back and
+    // returned after the next one, so that each slot in turn overtakes a
+    // waiting slot while frames keep arriving.
+    for (int group = 0; group < 4; group++) begin
+      decoder_actions.push_back(ACTION_HOLD);
+      decoder_actions.push_back(ACTION_NORMAL);
+      decoder_actions.push_back(ACTION_NORMAL);
+    end
+    send_beats(12 * FRAME_BEATS, CADENCE_WORKLOAD);
+    drain(6000);
+    read_all_registers();
+    $display("decoder_errors: slots that overtook a waiting slot %b", overtaking_slots);
+    if (overtaking_slots != 4'hF) fail("decoder_errors: not every slot was resolved ahead of a waiting slot");
+
+    // LLR readout stopped while the other buffer fills and two frames drop,
+    // once for each buffer
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      int drops;
+      if (admitted_count % 2 != buffer) begin
+        send_beats(FRAME_BEATS, CADENCE_WORKLOAD);
+        drain(4000);
+      end
+      drops = total_dropped;
+      decoder_ready_percent = 0;
+      fork
+        send_beats(5 * FRAME_BEATS, CADENCE_WORKLOAD);
+        begin
+          while (total_dropped < drops + 2 || frame_position < 64) step_clk();
+          decoder_ready_percent = 100;
+        end
+      join
+      drain(6000);
+    end
+    read_all_registers();
   endtask
 
   task automatic test_core_reset();
@@ -1790,6 +1910,65 @@ module sdm_tb;
     drain(6000);
     read_all_registers();
     require_register(ADDR_FRAMES, 2, "FRAME_COUNT after the second reset");
+
+    // odd numbers of commands taken before a reset
+    decoder_ready_percent = 100;
+    decoder_latency = 48;
+    pcs_ready_percent = 100;
+    axi_write(ADDR_COMMAND, 32'h1);
+    wait_edges(12);
+    send_beats(20, CADENCE_WORKLOAD);
+    wait_edges(12);
+    core_reset(8);
+    restart_with_frame("one slip taken before the reset");
+
+    send_beats(20, CADENCE_WORKLOAD);
+    axi_write(ADDR_COMMAND, 32'h2);
+    wait_edges(12);
+    core_reset(8);
+    restart_with_frame("one clear before the reset");
+
+    for (int count = 0; count < 3; count++) axi_write(ADDR_COMMAND, 32'h1);
+    wait_edges(12);
+    if (slips_pending != 3) fail($sformatf("core_reset: %0d slips pending before the reset, expected 3", slips_pending));
+    core_reset(8);
+    restart_with_frame("three slips pending at the reset");
+
+    // A command carried out at the last aclk edge before the reset edge, or
+    // at the one before, has reached the core and goes with the reset.
+    for (int gap = 0; gap < 2; gap++) begin
+      axi_post_write(ADDR_COMMAND, (gap == 0) ? 32'h1 : 32'h3, 4'hF, id);
+      while (s_axi_bvalid !== 1'b1) step_clk();
+      if (gap == 1) step_clk();
+      core_reset(8);
+      $display("core_reset: command response at edge %0d, reset edge %0d", b_shown_edge, core_reset_edge);
+      if (core_reset_edge - b_shown_edge != gap + 1) fail("core_reset: the reset missed its edge after the command");
+      restart_with_frame("a command carried out just before the reset");
+    end
+
+    // resets of one and two edges on both aclk phases, each after one slip
+    for (int length = 1; length <= 2; length++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        axi_write(ADDR_COMMAND, 32'h1);
+        wait_edges(12);
+        send_beats(8, CADENCE_WORKLOAD);
+        wait_edges(12);
+        while (aclk !== phase[0]) step_clk();
+        core_reset(length);
+        restart_with_frame($sformatf("a reset of %0d edges after one slip", length));
+      end
+    end
+  endtask
+
+  // The first beat is sampled at r + 2, so that a spurious slip or clear
+  // right after the reset shifts the frame or loses its count.
+  task automatic restart_with_frame(string what);
+    step_clk();
+    step_clk();
+    send_beats(FRAME_BEATS, CADENCE_WORKLOAD);
+    drain(4000);
+    require_register(ADDR_FRAMES, 1, $sformatf("FRAME_COUNT after %s", what));
+    require_counts(0, 0, 0, 0, 0);
   endtask
 
   task automatic test_axi_reset();
@@ -1877,6 +2056,33 @@ module sdm_tb;
     read_all_registers();
     require_register(ADDR_NOISE0 + 4, 32'h0000, "NOISE_EST1 after exact points with k = 3");
     require_counts(0, 0, 0, 0, 0);
+
+    // low noise with k of 0, 1 and 2, down through every position
+    for (int position = 0; position < 16; position++) begin
+      scale_reached[position] = 1'b0;
+      scale_shown[position] = 1'b0;
+    end
+    axi_write(ADDR_CONFIG, 32'hF);
+    axi_write(ADDR_NOISE_TC, 32'h0000_2110);
+    pair_mode = '{PAIR_LOW, PAIR_LOW, PAIR_LOW, PAIR_LOW};
+    send_beats(2 * FRAME_BEATS, CADENCE_EVERY2);
+    drain(4000);
+    read_all_registers();
+    begin
+      logic [15:0] reached;
+      logic [15:0] shown;
+      for (int position = 0; position < 16; position++) begin
+        reached[position] = scale_reached[position];
+        shown[position] = scale_shown[position];
+      end
+      $display("slicer_edges: leading-one positions 15 to 0 with unclipped LLRs %b, nonzero %b", reached, shown);
+    end
+    for (int position = 0; position < 16; position++) begin
+      if (!scale_reached[position]) fail($sformatf("slicer_edges: no unclipped LLR at leading-one position %0d", position));
+      if (position >= SCALE_VISIBLE && !scale_shown[position]) begin
+        fail($sformatf("slicer_edges: no nonzero unclipped LLR at leading-one position %0d", position));
+      end
+    end
   endtask
 
   task automatic slip_with_gap(int parity);
@@ -1889,6 +2095,7 @@ module sdm_tb;
   task automatic test_overrun();
     logic [31:0] status_value;
     int id;
+    int drops;
     decoder_latency = 16;
 
     // beats one cycle apart inside a frame, then a slow cadence to drain
@@ -1950,6 +2157,41 @@ module sdm_tb;
     require_register(ADDR_STATUS, 0, "STATUS after writing ones");
     require_register(ADDR_FRAMES, 1, "FRAME_COUNT after the clear");
     read_all_registers();
+
+    // bursts across four frame ends, so that erasures run on into the next frame
+    for (int crossing = 0; crossing < 4; crossing++) begin
+      send_beats(FRAME_BEATS - frame_position - 8 - 2 * crossing, CADENCE_EVERY3);
+      send_beats(24, CADENCE_BURST);
+    end
+    send_beats(beats_to_frame_end(), CADENCE_EVERY3);
+    drain(4000);
+    read_all_registers();
+    begin
+      bit crossed;
+      crossed = 1'b0;
+      for (int variant = 0; variant < FIFO_VARIANTS; variant++) begin
+        if (variants_alive[variant] && crossing_slots[variant] == 4'hF) crossed = 1'b1;
+      end
+      if (!crossed) fail("overrun: erasures did not run on into a new frame in every slot");
+    end
+
+    // a burst in a frame dropped behind an unread buffer
+    drops = total_dropped;
+    decoder_ready_percent = 0;
+    fork
+      begin
+        send_beats(2 * FRAME_BEATS + 40, CADENCE_EVERY3);
+        send_beats(16, CADENCE_BURST);
+        send_beats(beats_to_frame_end(), CADENCE_EVERY3);
+      end
+      begin
+        while (total_dropped == drops || frame_position < 64) step_clk();
+        decoder_ready_percent = 100;
+      end
+    join
+    drain(4000);
+    read_all_registers();
+    if (dropped_erasures == 0) fail("overrun: the burst in the dropped frame erased no beat");
   endtask
 
   // ==========================================================================
