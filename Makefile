@@ -298,3 +298,13 @@ model-test:
 
 function:
 	signoff run signoff/sdm.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# ============================================================================
+# Hand-off
+# ============================================================================
+
+.PHONY: pin-order
+
+# Pin order of every side, for the equalizer, decoder and PCS owners
+pin-order: $(BUILD)/6_final.odb
+	python3 scripts/pin_order.py --def $(BUILD)/6_final.def --out $(BUILD)/pin_order.csv
