@@ -303,8 +303,16 @@ function:
 # Hand-off
 # ============================================================================
 
-.PHONY: pin-order
+.PHONY: pin-order views
 
 # Pin order of every side, for the equalizer, decoder and PCS owners
 pin-order: $(BUILD)/6_final.odb
 	python3 scripts/pin_order.py --def $(BUILD)/6_final.def --out $(BUILD)/pin_order.csv
+
+# Abstract, netlist, constraints, and parasitics and a timing view for each
+# corner, each corner in a session of its own
+views: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+	$(call run_layout,flow/views.tcl,$(BUILD)/views_slow.log,SDM_CORNERS=slow)
+	$(call run_layout,flow/views.tcl,$(BUILD)/views_fast.log,SDM_CORNERS=fast)
+	cp $(BUILD)/6_final.gds $(BUILD)/views/sdm.gds
+	ls $(BUILD)/views
