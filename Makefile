@@ -312,7 +312,8 @@ pin-order: $(BUILD)/6_final.odb
 # Abstract, netlist, constraints, and parasitics and a timing view for each
 # corner, each corner in a session of its own
 views: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
-	$(call run_layout,flow/views.tcl,$(BUILD)/views_slow.log,SDM_CORNERS=slow)
-	$(call run_layout,flow/views.tcl,$(BUILD)/views_fast.log,SDM_CORNERS=fast)
+	$(call run_layout,flow/views.tcl,$(BUILD)/views.log,SDM_CORNERS=slow)
+	$(call run_layout,flow/views.tcl,$(BUILD)/views_slow.log,SDM_CORNERS=slow SDM_VIEW_CORNER=slow)
+	$(call run_layout,flow/views.tcl,$(BUILD)/views_fast.log,SDM_CORNERS=fast SDM_VIEW_CORNER=fast)
 	cp $(BUILD)/6_final.gds $(BUILD)/views/sdm.gds
 	ls $(BUILD)/views
