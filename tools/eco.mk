@@ -51,7 +51,7 @@ $(ECO_BUILD)/start.odb: $(BUILD)/6_final.odb
 $(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/start.odb eco/round1.tcl $(FLOW_TCL) $(SDC_FILES)
 	$(call eco_layout,eco/round1.tcl,$(ECO_BUILD)/7_eco.log,SDM_CORNERS="slow fast" SDM_CLK_PERIOD=$(ECO_PERIOD) \
 	  SDM_ECO_DB=$(ECO_BUILD)/start.odb SDM_ECO_PARASITICS=$(ECO_BUILD)/parasitics)
-	@grep -E "^(worst slack|tns|frozen clock|nets to route)|RSZ-00(32|33|46|98)|RSZ-0132" $(ECO_BUILD)/7_eco.log
+	@grep -E "^(worst slack|tns|frozen clock|ends padded|nets to route)|RSZ-00(32|33|46|98)|RSZ-0132" $(ECO_BUILD)/7_eco.log
 
 $(ECO_BUILD)/7_eco.gds: $(ECO_BUILD)/7_eco.odb flow/stream_gds.py
 	python3 flow/stream_gds.py --def $(ECO_BUILD)/7_eco.def --top sdm --tech $(KIT)/KLayout/asap7.lyt \
