@@ -53,6 +53,7 @@ SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/sdm_environment.sdc /opt/signo
 FLOW_TCL  := flow/common.tcl flow/settings.tcl
 
 include tools/flow.mk
+include tools/eco.mk
 
 .PHONY: all ci libs synth synth-lanes3 synth-eco-clock floorplan place cts route final gds equiv early \
         check-floorplan test-floorplan-check vt-share timing picture clock-check signoff signoff-scripts \

@@ -1,0 +1,48 @@
+{
+  "top": "sdm",
+  "files": [
+    "rtl/sdm_axi_regs.sv",
+    "rtl/sdm_cand_ram.sv",
+    "rtl/sdm_cand_store.sv",
+    "rtl/sdm_clock_gate.sv",
+    "rtl/sdm_frame_ctrl.sv",
+    "rtl/sdm_input.sv",
+    "rtl/sdm_interleaver.sv",
+    "rtl/sdm_lane.sv",
+    "rtl/sdm_llr_bank.sv",
+    "rtl/sdm_noise_est.sv",
+    "rtl/sdm_point_fifo.sv",
+    "rtl/sdm_reset_sync.sv",
+    "rtl/sdm_resolver.sv",
+    "rtl/sdm_skid_buffer.sv",
+    "rtl/sdm_slicer.sv",
+    "rtl/sdm_store_skid.sv",
+    "rtl/sdm_toggle_pulse.sv",
+    "rtl/sdm.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.833333, "target_ns": 0.833333},
+    {"port": "aclk", "period_ns": 1.666667, "target_ns": 1.666667}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [
+    {"port": "aresetn", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "sdm_tb",
+    "files": ["tb/sdm_tb_pkg.sv", "tb/sdm_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload", "+test=spare", "+test=stalls +seed=3", "+test=stalls +seed=4", "+test=allowance", "+test=decoder_errors",
+                 "+test=core_reset", "+test=axi_reset", "+test=slicer_edges", "+test=overrun"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/sdm_model.py",
+  "macros": ["fakeram_256x128", "fakeregfile_32x46"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/sdm_func.sdc"]},
+  "goal": {"figure": "bench_frame_ns", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
