@@ -258,9 +258,12 @@ clock-check: $(BUILD)/6_final.odb
 NETLIST   := $(BUILD)/6_final.v
 CHECK_DIR := $(BUILD)/checks
 
+# The base first, then the ECO round on it and the ECO's own sign-off, which
+# starts from the base's sign-off parasitics.
 signoff: $(BUILD)/6_final.gds $(SDM_MACRO_LIBS)
 	@status=0; signoff run signoff/sdm.toml || status=1; \
-	  $(MAKE) --no-print-directory --keep-going signoff-scripts || status=1; exit $$status
+	  $(MAKE) --no-print-directory --keep-going signoff-scripts || status=1; \
+	  $(MAKE) --no-print-directory eco eco-signoff || status=1; exit $$status
 
 signoff-scripts: $(BUILD)/6_final.odb clock-check scan-shift test-scan-shift four-state test-four-state
 

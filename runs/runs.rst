@@ -15,5 +15,6 @@ Run  What                      Stage       WNS, ps   TNS    Hold, ps  Overflow  
 03   first routed database     GDS         +42.7 to  0      +2.8 to   0         0      24,056    FAIL, then record
                                            +66.4            +7.8                                 only
 04   outline at 56%            GDS         +62.8     0      +9.4      0         0      22,042    SIGNOFF PASS
-05   ECO to 1.2 GHz, round 1   GDS         see 05    \-     \-        \-        \-     22,042    see 05
+05   ECO to 1.2 GHz, round 1   GDS         +26.5 at  0      +10.0     0         0      22,042    SIGNOFF PASS
+                                           833.3
 ===  ========================  ==========  ========  =====  ========  ========  =====  ========  ====================
