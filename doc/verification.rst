@@ -1,0 +1,72 @@
+=====================================
+Genesee-SDM verification
+=====================================
+
+1. Approach
+===========
+
+The block is verified at three levels. The reference model in ``model/``
+states the arithmetic and the frame rules of the specification in Python,
+and its tests check it against float max-log values and exhaustive
+labeling. The self-checking testbench in ``tb/``, written from the
+specification alone, checks every output transaction of the RTL against
+its own scoreboard, whose arithmetic is checked against the model's
+vectors at the start of every run. The sign-off command then runs the
+bench on the RTL and on the netlists, draws mutants, measures coverage
+and proves the netlists equal to the RTL. The project's own scripts cover
+what the sign-off command does not.
+
+2. Testbench runs
+=================
+
+The ten runs of the bench are described in the testbench README. All of
+them pass on the RTL, on the synthesized netlist and on the final netlists
+of both databases, from three random starts and from all ones (sign-off
+runs 04 and 05). The workload run prints ``frame_ns`` at 319.9999 ns.
+
+3. Own scripts
+==============
+
+The project's own checks are listed below. Each fails on a missing tool,
+file or report section, an unparsed line, a crash or a time-out, and each
+was seen to fail on the bad input named in the last column.
+
+====================================  ==============================================  =================================
+Script (target)                       What it holds                                   Bad input that fails it
+====================================  ==============================================  =================================
+``scripts/check_floorplan.py``        placed DEF and flow settings against the        ``tests/cases/floorplan_bad.def``
+(``check-floorplan``)                 outline, utilization, keep-outs, pin sides,     (``test-floorplan-check``)
+                                      macro orientation and groups, 8 chains with
+                                      chain 7 on ``aclk``, routing layers
+``scripts/scan_shift.py``             traces every chain from ``scan_in`` through     a cut chain and a clock gate
+(``scan-shift``)                      SI and QN, then shifts patterns through all     with its test enable tied low
+                                      eight chains at 10 ns in the simulator          (``test-scan-shift``)
+``scripts/four_state.py``             the final netlist from X through both resets:   a control register's reset cut
+(``four-state``)                      no control output unknown after reset           (``test-four-state``)
+``scripts/check_clock.py``            insertion and skew of both clocks at SS and     a bound of 1 ps, a database
+(``clock-check``)                     FF, port registers within the 1.2 GHz bounds    with no tree
+``scripts/check_vt_share.py``         SLVT share of the netlist at most 35%           \-
+(``vt-share``)
+``scripts/eco_report.py``             an ECO round touches at most 3% of instances,   a DEF with 7.8% touched and one
+(``eco-record``)                      adds no flop, keeps SLVT under 35% and          flop added
+                                      negative slack out
+====================================  ==============================================  =================================
+
+The slicer error latency is held by an assertion in the bench (at most
+five cycles, measured two).
+
+4. Not verified
+===============
+
+The items below were not run or not reached:
+
+* counter saturation at 0xFFFF (65,535 events are too long for a run);
+* a beat lost behind 127 erased beats, whose outcome the specification
+  leaves open until a core reset;
+* three mutants that the bench does not catch, argued in the testbench
+  README to be unobservable at the ports; for one of them (a bank write
+  enable held high) the argument is an inference, not a proof;
+* the DSQ128 labeling of the specification against the table of IEEE Std
+  802.3, Clause 55, of which no copy was at hand;
+* the simulations of the scan and four-state checks use the kit's RVT
+  models for every flavour, since the kit ships RVT Verilog only.
