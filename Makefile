@@ -55,13 +55,15 @@ FLOW_TCL  := flow/common.tcl flow/settings.tcl
 include tools/flow.mk
 include tools/eco.mk
 
+
+.PHONY: test-vt-share
 .PHONY: all ci libs synth synth-lanes3 synth-eco-clock floorplan place cts route final gds equiv early \
         check-floorplan test-floorplan-check vt-share timing picture clock-check signoff signoff-scripts \
         lock-design design-files sim clean FORCE
 
 all: gds
 
-ci: place check-floorplan test-floorplan-check early equiv
+ci: place check-floorplan test-floorplan-check vt-share test-vt-share early equiv
 
 # ============================================================================
 # Stage keys
@@ -106,6 +108,13 @@ $(SCRATCH)/lanes3/synth.v: $(BUILD)/synth.key
 
 vt-share: $(BUILD)/synth/synth.v
 	python3 scripts/check_vt_share.py --max-percent 35 $<
+
+# The share check must fail on a bound that the netlist breaks.
+test-vt-share: $(BUILD)/synth/synth.v
+	@if python3 scripts/check_vt_share.py --max-percent 5 $< > $(BUILD)/vt_share_bad.log 2>&1; then \
+	  echo "check_vt_share.py passed a 5% bound"; exit 1; \
+	fi
+	@grep "^FAIL" $(BUILD)/vt_share_bad.log
 
 # The same RTL synthesized for the ECO clock, to hold its SLVT share too.
 synth-eco-clock: $(SCRATCH)/eco_clock/synth.v

@@ -45,8 +45,8 @@ Script (target)                       What it holds                             
 (``four-state``)                      no control output unknown after reset           (``test-four-state``)
 ``scripts/check_clock.py``            insertion and skew of both clocks at SS and     a bound of 1 ps, a database
 (``clock-check``)                     FF, port registers within the 1.2 GHz bounds    with no tree
-``scripts/check_vt_share.py``         SLVT share of the netlist at most 35%           \-
-(``vt-share``)
+``scripts/check_vt_share.py``         SLVT share of the netlist at most 35%           a bound of 5%
+(``vt-share``)                                                                        (``test-vt-share``)
 ``scripts/eco_report.py``             an ECO round touches at most 3% of instances,   a DEF with 7.8% touched and one
 (``eco-record``)                      adds no flop, keeps SLVT under 35% and          flop added
                                       negative slack out
