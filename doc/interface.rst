@@ -89,6 +89,7 @@ Offset  Name           Access  Core  Reset       Fields
 0x1C    STALE_COUNT    RO      yes   0           decoded frames consumed without a waiting slot
 0x20    SHORT_COUNT    RO      yes   0           decoded frames padded
 0x24    LONG_COUNT     RO      yes   0           decoded frames cut
+0x28    EXPIRED_COUNT  RO      yes   0           frames whose slot was claimed before they ended
 0x30    NOISE_EST0     RO      yes   0x00008000  [15:0] E of pair 0
 0x34    NOISE_EST1     RO      yes   0x00008000  [15:0] E of pair 1
 0x38    NOISE_EST2     RO      yes   0x00008000  [15:0] E of pair 2
@@ -107,6 +108,7 @@ Bit  Name              Set by
 3    ``stale``         a decoded frame without a waiting slot
 4    ``short``         a padded decoded frame
 5    ``long``          a cut decoded frame
+6    ``expired``       an expired frame
 ===  ================  ===========================================
 
 Counters are 16 bits in bits 15:0 and stop at 0xFFFF. ``COMMAND.clear``

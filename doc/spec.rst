@@ -39,6 +39,9 @@ p       pair number                                               0 to 3
 The block has two clocks from one source. ``aclk`` runs at half the
 ``clk`` frequency and its rising edges coincide with every second rising
 edge of ``clk``. Paths between the two are ordinary synchronous paths.
+Because ``aclk`` is divided outside the block, its pin can lead or lag the
+``clk`` pin by up to 30 ps, so paths between the two clocks carry 30 ps of
+uncertainty beyond their own, for setup and hold alike.
 
 The clock ports are listed in the table below.
 
@@ -97,9 +100,9 @@ on an input channel, and is not repeated on an output channel.
 A core reset clears all frame state, the point FIFO, the estimators, the
 counters and the status, and keeps the AXI configuration. It also clears
 the slips and commands that have reached the core, so a command written
-before a core reset has no effect after it. After a core
-reset the noise estimate of every pair starts at the value that gives the
-smallest LLR scale (section 5.2). The first beat accepted after the reset
+before a core reset has no effect after it, and the reset itself issues
+none. After a core reset the noise estimate of every pair starts at the
+value that gives the smallest LLR scale (section 5.2). The first beat accepted after the reset
 starts frame 0, in interleaver buffer 0 and candidate slot 0.
 
 An AXI reset returns the configuration registers to their defaults. The
@@ -413,24 +416,27 @@ frame.
 Frames use the two interleaver buffers and the four candidate slots in
 rings, in the order in which frames are admitted. A frame is admitted at
 the edge ``t0`` at which its first beat is sampled into the input register,
-if both of these hold:
-
-* the buffer next in the ring is free: it was never used since reset, or
-  beat 31 (``dec_llr_last``) of the frame that last used it was accepted
-  at an edge before ``t0``;
-* the slot next in the ring is free: it was never used since reset, or the
-  last PCS beat (``pcs_last``) of the frame that last used it was accepted
-  at an edge before ``t0``.
+if the buffer next in the ring is free. It is free if it was never used
+since reset, or if beat 31 (``dec_llr_last``) of the frame that last used it
+was accepted at an edge before ``t0``.
 
 Otherwise the whole frame is dropped. It writes neither store, the rings
 do not move, ``DROP_COUNT`` counts it and ``STATUS.drop`` is set. The
 decoder sees only admitted frames.
 
+An admitted frame takes the slot next in the ring in every case. The frame
+that last used the slot has ended if its last PCS beat (``pcs_last``) was
+accepted at an edge before ``t0 + 2``. If it has not ended, it expires
+(section 9.4). A slot therefore never holds up admission, and a decoded
+frame that never returns costs only its own frame. Because the buffer ring
+is shorter than the slot ring, every LLR beat of the frame that last used
+the slot has been accepted by then.
+
 8.4 Decoder allowances
 ----------------------
 
-A decoder that keeps within the two allowances below never causes a drop,
-when beats arrive at the specified cadence. Both are counted in ``clk``
+A decoder that keeps within the two allowances below never causes a drop
+or an expiry, when beats arrive at the specified cadence. Both are counted in ``clk``
 cycles from events at the block's ports.
 
 =========  ==================================================  ==========
@@ -534,6 +540,48 @@ the resolver are cleared by the reset, every slot leaves the reset free,
 and a slot becomes waiting only once its new frame's LLRs have all been
 accepted. The decoder's part is that it is reset with ``rst_n`` and so
 holds no earlier frame when the first new LLR frame reaches it.
+
+9.4 Expiry
+----------
+
+A frame expires when a new frame takes its slot before the frame's
+``pcs_last`` has been accepted (section 8.3). The new frame claims the slot
+at edge ``c = t0 + 2``. At that edge the expired frame counts in
+``EXPIRED_COUNT``, sets ``STATUS.expired`` and stops waiting. A decoded beat
+belongs to the expired frame's decoded frame only if it was accepted at an
+edge before ``c``.
+
+The expired frame still gives exactly 128 PCS beats, and its ``pcs_last``
+frees nothing. From the claim on, the resolver gives the frame's remaining
+labels as 0 (all seven bits), because the new frame is writing the slot. At the ports, the labels of an expired frame are therefore the labels
+that the rules of section 9.3 give, up to an even point, and 0 from there
+to point 511. Each label of a PCS beat accepted before ``c`` follows the
+rules of section 9.3.
+
+The table below gives the PCS beats of an expired frame by the state of its
+decoded frame at ``c``.
+
+=====================================  ================================================================
+Decoded frame at ``c``                 PCS beats of the expired frame
+=====================================  ================================================================
+not started                            128 beats of labels 0. They follow the PCS beats of at most one
+                                       frame that had started to be resolved at ``c``, and come before
+                                       every other frame.
+started, no ``dec_bit_last`` yet       the beats of its accepted decoded beats, then beats of labels 0
+                                       up to beat 127, with no beat of another frame between them
+ended                                  its 128 beats, in order, as section 9.3 gives them
+=====================================  ================================================================
+
+If the expired frame's decoded frame has started and not ended, it is
+closed at ``c``. The next decoded beat starts a new decoded frame, which
+the rules of section 9.3 class by its tag, so the rest of a frame that
+stopped partway is consumed as a stale frame.
+
+Frames reach the PCS port in the order in which they are resolved. Where
+several expired frames that had not started wait, they leave in the order
+of their claims. These rules assume that ``pcs_ready`` is never held low for
+``4T`` cycles or more. After a longer stall the labels of the frames that
+were then admitted are not specified.
 
 10. Control and status
 ======================

@@ -22,7 +22,8 @@ SLOTS            = 4
 CANDIDATE_WORDS  = 256
 COUNTER_MAX      = 0xFFFF
 
-COUNTERS = ("FRAME_COUNT", "DROP_COUNT", "OVERRUN_COUNT", "STALE_COUNT", "SHORT_COUNT", "LONG_COUNT")
+COUNTERS = ("FRAME_COUNT", "DROP_COUNT", "OVERRUN_COUNT", "STALE_COUNT", "SHORT_COUNT", "LONG_COUNT",
+            "EXPIRED_COUNT")
 
 STATUS_OVERRUN      = 1 << 0
 STATUS_OVERRUN_LOST = 1 << 1
@@ -30,6 +31,10 @@ STATUS_DROP         = 1 << 2
 STATUS_STALE        = 1 << 3
 STATUS_SHORT        = 1 << 4
 STATUS_LONG         = 1 << 5
+STATUS_EXPIRED      = 1 << 6
+
+# A claim acts this many edges after the edge that samples the first beat
+CLAIM_DELAY = 2
 
 # Release edges: a store released at NEVER is free at any edge, one held at HELD at none
 NOISE_TC_DEFAULT = 0x6666
@@ -119,6 +124,7 @@ class BeatResult:
     frame: Frame = None
     points: list = None
     completed: Frame = None
+    expired: "Resolution" = None
 
 
 @dataclass
@@ -134,6 +140,8 @@ class Resolution:
     stale: bool = False
     short: bool = False
     long: bool = False
+    expired: bool = False
+    blank: bool = False
     labels: list = field(default_factory=list)
     pcs: list = field(default_factory=list)
 
@@ -167,6 +175,7 @@ class SdmCore:
         self.buffer_release = [NEVER] * BUFFERS
         self.slot_release = [NEVER] * SLOTS
         self.slot_state = ["free"] * SLOTS
+        self.slot_expired = [0] * SLOTS
         self.llr_queue = []
         self.counters = dict.fromkeys(COUNTERS, 0)
         self.status = 0
@@ -220,8 +229,8 @@ class SdmCore:
         if self.position == 0:
             self.frame_time_constants = _split_tc(noise_tc)
             buffer_free = self.buffer_release[self.next_buffer] < edge
-            slot_free = self.slot_release[self.next_slot] < edge
-            if buffer_free and slot_free:
+            if buffer_free:
+                result.expired = self._claim(self.next_slot, edge)
                 self.frame = Frame(self.frame_number, self.next_buffer, self.next_slot,
                                    clip, self.frame_time_constants, edge)
                 self.buffer_release[self.next_buffer] = HELD
@@ -270,6 +279,28 @@ class SdmCore:
             result.completed = frame
             self.frame = None
         return result
+
+    def _claim(self, slot, edge):
+        """A new frame takes `slot`; the frame that held it expires unless it ended.
+
+        A frame whose decoded frame had not started gives 128 blank PCS beats,
+        which the returned Resolution holds. One already resolved keeps the
+        PCS beats that decoded() returned, except that the labels the
+        resolver had not looked up at the claim are 0; which ones is a matter
+        of cycles, so the Resolution only marks it expired.
+        """
+        if self.slot_release[slot] < edge + CLAIM_DELAY:
+            return None
+        state = self.slot_state[slot]
+        if state not in ("waiting", "resolving"):
+            raise ValueError(f"slot {slot} claimed while its frame is {state}")
+        self._count("EXPIRED_COUNT", STATUS_EXPIRED)
+        self.slot_expired[slot] += 1
+        resolution = Resolution(slot, expired=True, blank=state == "waiting")
+        if resolution.blank:
+            resolution.labels = [0] * POINTS_PER_FRAME
+            resolution.pcs = [(0, pcs_beat == BEATS_PER_FRAME - 1) for pcs_beat in range(BEATS_PER_FRAME)]
+        return resolution
 
     def _write_point(self, frame, demapped):
         point = frame.next_point
@@ -333,7 +364,13 @@ class SdmCore:
         return resolution
 
     def pcs_last(self, edge, slot):
-        """The pcs_last beat of the frame in `slot` was accepted at `edge`."""
+        """The pcs_last beat of the frame in `slot` was accepted at `edge`.
+
+        The last beat of an expired frame comes first and frees nothing.
+        """
+        if self.slot_expired[slot]:
+            self.slot_expired[slot] -= 1
+            return
         if self.slot_state[slot] != "resolving":
             raise ValueError(f"slot {slot} is not being resolved")
         self.slot_state[slot] = "free"

@@ -298,7 +298,7 @@ def test_frame_round_trip():
     assert core.counters["FRAME_COUNT"] == 1 and core.status == 0
 
 
-def test_admission_waits_for_buffer_and_slot():
+def test_admission_waits_for_buffer():
     core = frames.SdmCore()
     _, beats = frame_samples(2)
     edge = 0
@@ -317,24 +317,65 @@ def test_admission_waits_for_buffer_and_slot():
     edge, _ = run_frame(core, edge + 3, beats[1:])
     first = core.beat(edge + 3, beats[0])
     assert first.started == "admitted" and first.frame.buffer == 0 and first.frame.slot == 2
-    edge, result = run_frame(core, edge + 3, beats[1:])
-    core.llr_last(edge, 1)
-    core.llr_last(edge + 1, 2)
+    assert core.counters["FRAME_COUNT"] == 3 and core.counters["DROP_COUNT"] == 2
 
-    # Slot 3 is fresh, then slot 0 holds until its PCS frame ends
-    edge, result = run_frame(core, edge + 1, beats)
-    assert result.completed.slot == 3 and result.completed.buffer == 1
-    core.llr_last(edge, 3)
+
+def fill_slots(core, beats, frames_wanted, edge=0):
+    """Admit frames back to back, each read out as soon as it is complete."""
+    for _ in range(frames_wanted):
+        edge, result = run_frame(core, edge, beats)
+        core.llr_last(edge + 1, result.completed.slot)
+        edge += 1
+    return edge
+
+
+def test_slot_claim_expires_a_frame_that_never_returns():
+    core = frames.SdmCore()
+    labels, beats = frame_samples(5)
+    edge = fill_slots(core, beats, 4)
+
+    # Frames 1 to 3 come back, frame 0 never does
+    for slot in (1, 2, 3):
+        resolution = core.decoded(frames.decoded_beats(coded_bits(labels), slot))
+        assert not resolution.stale and resolution.labels == labels
+        core.pcs_last(edge, slot)
+
     first = core.beat(edge + 3, beats[0])
-    assert first.started == "dropped"
-    edge, _ = run_frame(core, edge + 3, beats[1:])
-    core.decoded(frames.decoded_beats(0, 0))
-    core.pcs_last(edge + 2, 0)
-    assert core.beat(edge + 2, beats[0]).started == "dropped"
-    edge, _ = run_frame(core, edge + 2, beats[1:])
-    first = core.beat(edge + 3, beats[0])
-    assert (first.started, first.frame.slot, first.frame.buffer, first.frame.number) == ("admitted", 0, 0, 4)
-    assert core.counters["FRAME_COUNT"] == 5 and core.counters["DROP_COUNT"] == 4
+    assert first.started == "admitted" and first.frame.slot == 0 and first.frame.number == 4
+    expired = first.expired
+    assert expired.expired and expired.blank and expired.slot == 0
+    assert len(expired.pcs) == 128 and expired.pcs[-1] == (0, True)
+    assert all(data == 0 for data, _ in expired.pcs) and not any(last for _, last in expired.pcs[:-1])
+    assert core.counters["EXPIRED_COUNT"] == 1 and core.status & frames.STATUS_EXPIRED
+    assert core.counters["DROP_COUNT"] == 0
+
+    # The late frame is stale, and the expired frame's last beat frees nothing
+    assert core.decoded(frames.decoded_beats(coded_bits(labels), 0)).stale
+    core.pcs_last(edge + 10, 0)
+    assert core.slot_state[0] == "filling"
+
+
+def test_slot_claim_edge():
+    for release, expires in ((1, False), (2, True)):
+        core = frames.SdmCore()
+        labels, beats = frame_samples(6)
+        edge = fill_slots(core, beats, 4)
+        resolution = core.decoded(frames.decoded_beats(coded_bits(labels), 0))
+        start = edge + 3
+
+        # Calls follow time order: a last beat after the start is taken after it
+        if not expires:
+            core.pcs_last(start + release, 0)
+        first = core.beat(start, beats[0])
+        if expires:
+            core.pcs_last(start + release, 0)
+        assert first.started == "admitted"
+        assert (first.expired is not None) == expires
+        if expires:
+            assert first.expired.expired and not first.expired.blank
+            assert resolution.labels == labels
+        assert core.counters["EXPIRED_COUNT"] == int(expires)
+        assert core.slot_state[0] == "filling" and core.slot_release[0] == frames.HELD
 
 
 def test_slip_moves_frame_boundary():
