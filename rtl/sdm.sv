@@ -94,9 +94,9 @@ module sdm #(
   logic [15:0]      config_time_constants;
   logic [2:0]       command_toggle;
   logic [2:0]       command_pulse;
-  logic [5:0]       status_mask;
-  logic [5:0]       status;
-  logic [5:0][15:0] counters;
+  logic [6:0]       status_mask;
+  logic [6:0]       status;
+  logic [6:0][15:0] counters;
   logic [3:0][15:0] estimates;
 
   sdm_axi_regs u_axi (
@@ -213,13 +213,13 @@ module sdm #(
   logic       frame_buffer;
   logic [1:0] frame_slot;
   logic [1:0] buffer_free;
-  logic       slot_free;
-  logic [1:0] slot_free_index;
+  logic       frame_claim;
   logic       overrun_event;
   logic       lost_event;
   logic       stale_event;
   logic       short_event;
   logic       long_event;
+  logic       expire_event;
 
   sdm_frame_ctrl u_frame (
     .clk             (clk),
@@ -230,13 +230,13 @@ module sdm #(
     .frame_buffer    (frame_buffer),
     .frame_slot      (frame_slot),
     .buffer_free     (buffer_free),
-    .slot_free       (slot_free),
-    .slot_free_index (slot_free_index),
+    .frame_claim     (frame_claim),
     .overrun_event   (overrun_event),
     .lost_event      (lost_event),
     .stale_event     (stale_event),
     .short_event     (short_event),
     .long_event      (long_event),
+    .expire_event    (expire_event),
     .clear_command   (command_pulse[1]),
     .status_clear    (command_pulse[2]),
     .status_mask     (status_mask),
@@ -373,8 +373,9 @@ module sdm #(
     .scan_en         (scan_en),
     .frame_sent      (frame_sent),
     .frame_sent_slot (frame_sent_slot),
-    .slot_free       (slot_free),
-    .slot_free_index (slot_free_index),
+    .frame_claim     (frame_claim),
+    .claim_slot      (frame_slot),
+    .expire_event    (expire_event),
     .stale_event     (stale_event),
     .short_event     (short_event),
     .long_event      (long_event),
@@ -392,5 +393,20 @@ module sdm #(
     .pcs_label       (pcs_label),
     .pcs_last        (pcs_last)
   );
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // No port completes a transfer while the logic behind it is in reset
+  assert property (@(posedge aclk) axi_rst |-> !(s_axi_awvalid && s_axi_awready));
+  assert property (@(posedge aclk) axi_rst |-> !(s_axi_wvalid && s_axi_wready));
+  assert property (@(posedge aclk) axi_rst |-> !(s_axi_arvalid && s_axi_arready));
+  assert property (@(posedge aclk) axi_rst |-> !(s_axi_bvalid && s_axi_bready));
+  assert property (@(posedge aclk) axi_rst |-> !(s_axi_rvalid && s_axi_rready));
+  assert property (@(posedge clk) rst |=> !sample_valid);
+  assert property (@(posedge clk) rst |-> !(dec_bit_valid && dec_bit_ready));
+  assert property (@(posedge clk) rst |-> !(dec_llr_valid && dec_llr_ready));
+  assert property (@(posedge clk) rst |-> !(pcs_valid && pcs_ready));
 
 endmodule

@@ -27,27 +27,27 @@ module sdm_axi_regs (
   output logic [1:0]       s_axi_rresp,
 
   input  logic             core_in_reset,
-  input  logic [5:0]       core_status,
-  input  logic [5:0][15:0] core_counters,
+  input  logic [6:0]       core_status,
+  input  logic [6:0][15:0] core_counters,
   input  logic [3:0][15:0] core_estimates,
   output logic [3:0]       config_clip,
   output logic [15:0]      config_time_constants,
   output logic [2:0]       command_toggle,
-  output logic [5:0]       status_mask
+  output logic [6:0]       status_mask
 );
 
   // --------------------------------------------------------------------------
   // Register map
   // --------------------------------------------------------------------------
 
-  localparam logic [5:0] CONFIG      = 6'h00;
-  localparam logic [5:0] NOISE_TC    = 6'h01;
-  localparam logic [5:0] COMMAND     = 6'h02;
-  localparam logic [5:0] STATUS      = 6'h03;
-  localparam logic [5:0] FRAME_COUNT = 6'h04;
-  localparam logic [5:0] LONG_COUNT  = 6'h09;
-  localparam logic [5:0] NOISE_EST0  = 6'h0C;
-  localparam logic [5:0] NOISE_EST3  = 6'h0F;
+  localparam logic [5:0] CONFIG        = 6'h00;
+  localparam logic [5:0] NOISE_TC      = 6'h01;
+  localparam logic [5:0] COMMAND       = 6'h02;
+  localparam logic [5:0] STATUS        = 6'h03;
+  localparam logic [5:0] FRAME_COUNT   = 6'h04;
+  localparam logic [5:0] EXPIRED_COUNT = 6'h0A;
+  localparam logic [5:0] NOISE_EST0    = 6'h0C;
+  localparam logic [5:0] NOISE_EST3    = 6'h0F;
 
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -58,11 +58,11 @@ module sdm_axi_regs (
   localparam int STATUS_TOGGLE = 2;
 
   function automatic logic is_listed(input logic [5:0] index);
-    return index <= LONG_COUNT || (index >= NOISE_EST0 && index <= NOISE_EST3);
+    return index <= EXPIRED_COUNT || (index >= NOISE_EST0 && index <= NOISE_EST3);
   endfunction
 
   function automatic logic is_read_only(input logic [5:0] index);
-    return (index >= FRAME_COUNT && index <= LONG_COUNT) || (index >= NOISE_EST0 && index <= NOISE_EST3);
+    return (index >= FRAME_COUNT && index <= EXPIRED_COUNT) || (index >= NOISE_EST0 && index <= NOISE_EST3);
   endfunction
 
   function automatic logic is_core(input logic [5:0] index);
@@ -209,7 +209,7 @@ module sdm_axi_regs (
   );
 
   always_ff @(posedge mask_gated_clk) begin
-    status_mask <= w_data[5:0];
+    status_mask <= w_data[6:0];
   end
 
   // --------------------------------------------------------------------------
@@ -258,7 +258,7 @@ module sdm_axi_regs (
         read_data[15:0] = config_time_constants;
       end
       STATUS: begin
-        read_data[5:0] = core_in_reset ? 6'b0 : core_status;
+        read_data[6:0] = core_in_reset ? 7'b0 : core_status;
         read_data[8] = core_in_reset;
       end
       6'h04: begin
@@ -278,6 +278,9 @@ module sdm_axi_regs (
       end
       6'h09: begin
         read_data[15:0] = core_counters[5];
+      end
+      6'h0A: begin
+        read_data[15:0] = core_counters[6];
       end
       6'h0C, 6'h0D, 6'h0E, 6'h0F: begin
         read_data[15:0] = core_estimates[ar_index[1:0]];
