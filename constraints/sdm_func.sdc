@@ -19,6 +19,15 @@ set_clock_uncertainty -setup 26.1 [get_clocks clk]
 set_clock_uncertainty -setup 52.2 [get_clocks aclk]
 set_clock_uncertainty -hold  8.0  [get_clocks {clk aclk}]
 
+# aclk is divided from clk outside the block, so its pin can be up to
+# 30 ps early or late against the clk pin. That skew is added to the
+# uncertainty of every path between the two clocks, in both directions.
+set pin_skew 30.0
+set_clock_uncertainty -from [get_clocks clk]  -to [get_clocks aclk] -setup [expr {52.2 + $pin_skew}]
+set_clock_uncertainty -from [get_clocks aclk] -to [get_clocks clk]  -setup [expr {26.1 + $pin_skew}]
+set_clock_uncertainty -from [get_clocks clk]  -to [get_clocks aclk] -hold  [expr {8.0 + $pin_skew}]
+set_clock_uncertainty -from [get_clocks aclk] -to [get_clocks clk]  -hold  [expr {8.0 + $pin_skew}]
+
 source constraints/sdm_environment.sdc
 
 # ============================================================================

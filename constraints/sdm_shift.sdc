@@ -14,6 +14,11 @@ create_clock -name aclk -period $shift_period [get_ports aclk]
 set_clock_uncertainty -setup 300.0 [get_clocks {clk aclk}]
 set_clock_uncertainty -hold  8.0   [get_clocks {clk aclk}]
 
+# The same skew between the clock pins as in functional mode
+set pin_skew 30.0
+set_clock_uncertainty -from [get_clocks clk]  -to [get_clocks aclk] -hold [expr {8.0 + $pin_skew}]
+set_clock_uncertainty -from [get_clocks aclk] -to [get_clocks clk]  -hold [expr {8.0 + $pin_skew}]
+
 # Shift mode holds scan_en at 1: every scan flop takes SI and every clock
 # gate is open.
 set_case_analysis 1 [get_ports scan_en]

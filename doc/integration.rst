@@ -34,6 +34,19 @@ trees are balanced to each other, and the insertion delays that the
 chip's tree must allow for are given in the run records of the routed
 database.
 
+Paths between the two clocks are timed inside the block with edges
+aligned at the pins, plus an allowance for skew between the pins. The
+chip must keep the skew at the pins within the limit below, at every
+corner. The allowance is added to the setup and hold
+uncertainty of every path between the two clocks, in both directions
+(``constraints/sdm_func.sdc`` and ``constraints/sdm_shift.sdc``).
+
+=====================================================================  ======
+Limit                                                                  Value
+=====================================================================  ======
+``aclk`` pin against ``clk`` pin, early or late, in either mode         30 ps
+=====================================================================  ======
+
 3. Resets
 =========
 
@@ -48,7 +61,9 @@ their clocks and may be asserted alone.
 
 A decoder that takes each LLR frame and returns its decoded frame within
 the allowances of the Genesee-SDM specification, section 8.4, never causes
-a dropped frame. The decoder must return ``dec_llr_tag`` on
+a dropped or an expired frame. A decoded frame that never returns costs its
+own frame alone: its slot expires when the next frame claims it, and the
+PCS receives 128 beats of labels 0 in its place (section 9.4). The decoder must return ``dec_llr_tag`` on
 ``dec_bit_tag`` with every beat of the decoded frame, and may return
 frames in any order.
 
