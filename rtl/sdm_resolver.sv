@@ -297,6 +297,7 @@ module sdm_resolver (
   logic        free_next;
   logic        pcs_accept;
   logic        frame_boundary;
+  logic        frame_ends;
   logic        start_blank;
   logic [1:0]  blank_slot;
   logic [1:0]  blank_head;
@@ -309,8 +310,10 @@ module sdm_resolver (
   assign free_next = ~work_valid | (finish & ~extend);
 
   // An expired frame that had not started is sent as a blank frame, between
-  // frames and ahead of the decoded beats that wait.
-  assign start_blank = |blank_pending & frame_boundary & free_next & ~start_close;
+  // frames and ahead of the decoded beats that wait, also at the edge at
+  // which a frame's last beat leaves the work stage.
+  assign frame_ends  = finish & ~extend & work_out & work_final;
+  assign start_blank = |blank_pending & (frame_boundary | frame_ends) & free_next & ~start_close;
   assign pop         = queue_count != 2'd0 & free_next & ~start_blank;
   assign head_first  = head[73] & head[68:64] == 5'd0;
 
@@ -380,7 +383,7 @@ module sdm_resolver (
       frame_boundary <= 1'b1;
     else if ((pop && head_first) || start_blank || start_close)
       frame_boundary <= 1'b0;
-    else if (finish && !extend && work_out && work_final)
+    else if (frame_ends)
       frame_boundary <= 1'b1;
   end
 
