@@ -36,7 +36,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=spare", "+test=stalls +seed=3", "+test=stalls +seed=4", "+test=allowance", "+test=decoder_errors",
-                 "+test=core_reset", "+test=axi_reset", "+test=slicer_edges", "+test=overrun"]
+                 "+test=core_reset", "+test=axi_reset", "+test=slicer_edges", "+test=overrun", "+test=expiry",
+                 "+test=reset_ports"]
   },
   "spec": "doc/spec.rst",
   "model": "model/sdm_model.py",

@@ -36,6 +36,8 @@ module sdm_tb;
   localparam int ACTION_SHORT     = 3;
   localparam int ACTION_LONG      = 4;
   localparam int ACTION_HOLD      = 5;
+  localparam int ACTION_PARTIAL   = 6;
+  localparam int ACTION_LATE      = 7;
 
   localparam int PAIR_NOISY       = 0;
   localparam int PAIR_EXACT       = 1;
@@ -457,6 +459,7 @@ module sdm_tb;
   bit          core_held_last = 1'b1;
   bit          core_judging = 1'b0;
   longint      core_reset_edge = -100;
+  longint      core_rise_edge = -100;
   longint      core_release_edge = 0;
 
   // framing and estimator
@@ -470,19 +473,27 @@ module sdm_tb;
   // rings and stores
   int          admitted_count = 0;
   bit          buffer_busy [2];
-  bit          slot_busy [4];
   bit          slot_waiting [4];
   longint      slot_waiting_edge [4];
   frame_record slot_record [4];
+  frame_record waiting_record [4];
   frame_record llr_queue [$];
   int          llr_beat = 0;
   label_entry  label_queue [$];
+  bit          pcs_mid_frame = 1'b0;
+
+  // slot claims and expired frames still to be sent as blank frames
+  frame_record claim_records [$];
+  longint      claim_edges [$];
+  frame_record blank_queue [$];
+  frame_record admitted_records [$];
 
   // decoded frame at the port
   bit          bits_active = 1'b0;
   bit          bits_resolving = 1'b0;
   int          bits_beat = 0;
   longint      first_decoded_edge = -1;
+  longint      decoded_start_edge = -1;
   frame_record bits_record;
 
   // point FIFO timing variants
@@ -502,6 +513,10 @@ module sdm_tb;
   // totals for the report
   int          total_admitted = 0;
   int          total_dropped = 0;
+  int          total_expired = 0;
+  int          total_blank = 0;
+  int          total_closed = 0;
+  int          blanks_overtaken = 0;
   int          total_llr_beats = 0;
   int          total_label_beats = 0;
   int          total_erased [FIFO_VARIANTS];
@@ -582,7 +597,7 @@ module sdm_tb;
 
   function automatic void clear_counters();
     for (int variant = 0; variant < FIFO_VARIANTS; variant++) begin
-      for (int register = REG_FRAMES; register <= REG_LONGS; register++) core_model[variant][register] = 0;
+      for (int register = REG_FRAMES; register <= REG_EXPIRED; register++) core_model[variant][register] = 0;
     end
   endfunction
 
@@ -598,13 +613,18 @@ module sdm_tb;
     admitted_count = 0;
     for (int buffer = 0; buffer < 2; buffer++) buffer_busy[buffer] = 1'b0;
     for (int slot = 0; slot < 4; slot++) begin
-      slot_busy[slot] = 1'b0;
       slot_waiting[slot] = 1'b0;
       slot_record[slot] = null;
+      waiting_record[slot] = null;
     end
     llr_queue.delete();
     llr_beat = 0;
     label_queue.delete();
+    pcs_mid_frame = 1'b0;
+    claim_records.delete();
+    claim_edges.delete();
+    blank_queue.delete();
+    admitted_records.delete();
     bits_active = 1'b0;
     bits_resolving = 1'b0;
     bits_beat = 0;
@@ -661,11 +681,16 @@ module sdm_tb;
     slot = admitted_count % 4;
     frame_clip = config_value & 15;
     for (int pair = 0; pair < 4; pair++) frame_k[pair] = (noise_tc_value >> (4 * pair)) & 15;
-    if (!buffer_busy[buffer] && !slot_busy[slot]) begin
+    if (!buffer_busy[buffer]) begin
       writing_record = new(admitted_count, buffer, slot, frame_clip);
+      writing_record.admit_edge = cycle;
       buffer_busy[buffer] = 1'b1;
-      slot_busy[slot] = 1'b1;
+      if (slot_record[slot] != null) begin
+        claim_records.push_back(slot_record[slot]);
+        claim_edges.push_back(cycle + 2);
+      end
       slot_record[slot] = writing_record;
+      admitted_records.push_back(writing_record);
       llr_queue.push_back(writing_record);
       admitted_count++;
       total_admitted++;
@@ -798,6 +823,7 @@ module sdm_tb;
       buffer_busy[record.buffer] = 1'b0;
       slot_waiting[record.slot] = 1'b1;
       slot_waiting_edge[record.slot] = cycle;
+      waiting_record[record.slot] = record;
       llr_last_times.push_back($realtime);
     end
   endfunction
@@ -809,13 +835,15 @@ module sdm_tb;
       tag = int'(dec_bit_tag);
       bits_active = 1'b1;
       bits_beat = 0;
+      decoded_start_edge = cycle;
       if (slot_waiting[tag]) begin
         if (slot_waiting_edge[tag] == cycle) note("decoded frame starts in the cycle its slot begins to wait");
         for (int slot = 0; slot < 4; slot++) begin
-          if (slot_waiting[slot] && slot_record[slot].number < slot_record[tag].number) overtaking_slots[tag] = 1'b1;
+          if (slot_waiting[slot] && waiting_record[slot].number < waiting_record[tag].number) overtaking_slots[tag] = 1'b1;
         end
         bits_resolving = 1'b1;
-        bits_record = slot_record[tag];
+        bits_record = waiting_record[tag];
+        bits_record.decoded_edge = cycle;
         slot_waiting[tag] = 1'b0;
       end else begin
         bits_resolving = 1'b0;
@@ -832,6 +860,7 @@ module sdm_tb;
     end
 
     if (dec_bit_last === 1'b1) begin
+      if (bits_resolving) bits_record.decoded_end_edge = cycle;
       if (bits_resolving && bits_beat < LLR_BEATS - 1) begin
         for (int beat = 4 * (bits_beat + 1); beat < FRAME_BEATS; beat++) begin
           label_entry entry;
@@ -847,24 +876,92 @@ module sdm_tb;
     bits_beat++;
   endfunction
 
+  // Labels a PCS beat may carry, by timing variant. Before its claim a frame
+  // follows the resolver rules exactly. From its claim on, an expired frame
+  // gives those labels up to an even point and 0 from there.
+  function automatic logic [FIFO_VARIANTS-1:0] label_fits(label_entry entry, logic [27:0] labels, bit keep);
+    frame_record record;
+    logic [FIFO_VARIANTS-1:0] fits;
+    logic [FIFO_VARIANTS-1:0] may_match;
+    logic [FIFO_VARIANTS-1:0] may_zero;
+    record = entry.record;
+    if (!record.expired || cycle < record.claim_edge) begin
+      for (int variant = 0; variant < FIFO_VARIANTS; variant++) begin
+        fits[variant] = entry.blank ? labels === 28'd0
+                                    : labels === record.expected_labels(entry.beat, entry.cosets, variant);
+      end
+      return fits;
+    end
+
+    may_match = record.may_match;
+    may_zero = record.may_zero;
+    for (int pair = 0; pair < 4; pair++) begin
+      int point;
+      logic [6:0] label;
+      point = 4 * entry.beat + pair;
+      label = labels[7*pair +: 7];
+      if (point % 2 == 0) may_zero = may_zero | may_match;
+      for (int variant = 0; variant < FIFO_VARIANTS; variant++) begin
+        logic [6:0] expected;
+        expected = entry.blank ? 7'd0
+                               : resolved_label(record.point_candidates(point, variant), entry.cosets[4*pair +: 4]);
+        if (label !== expected) may_match[variant] = 1'b0;
+        if (label !== 7'd0) may_zero[variant] = 1'b0;
+      end
+      if (keep && (may_match & variants_alive) == '0 && record.zero_point == FRAME_POINTS) record.zero_point = point;
+    end
+    if (keep) begin
+      record.may_match = may_match;
+      record.may_zero = may_zero;
+    end
+    return may_match | may_zero;
+  endfunction
+
+  // A blank frame goes out at the first PCS frame boundary after its claim.
+  // The frame that the resolver had begun by then may still go ahead of it,
+  // but only a frame whose first decoded beat came before the claim, and
+  // only one. Between those two the labels decide, and a beat of labels 0
+  // counts as the blank frame.
+  function automatic bit blank_goes_next();
+    frame_record blank;
+    label_entry next;
+    blank = blank_queue[0];
+    if (label_queue.size() == 0) return 1'b1;
+    next = label_queue[0];
+    if (blank.blank_passed || next.record.decoded_edge < 0 || next.record.decoded_edge >= blank.claim_edge) return 1'b1;
+    return pcs_label === 28'd0;
+  endfunction
+
   function automatic void check_label_beat();
     label_entry entry;
     logic [FIFO_VARIANTS-1:0] matching;
+    if (!pcs_mid_frame && blank_queue.size() > 0 && blank_queue[0].claim_edge < cycle) begin
+      if (blank_goes_next()) begin
+        frame_record blank;
+        blank = blank_queue.pop_front();
+        for (int beat = FRAME_BEATS - 1; beat >= 0; beat--) begin
+          entry = new(blank, beat, 16'd0, 1'b1);
+          label_queue.push_front(entry);
+        end
+      end else begin
+        blanks_overtaken++;
+        foreach (blank_queue[index]) begin
+          if (blank_queue[index].claim_edge < cycle) blank_queue[index].blank_passed = 1'b1;
+        end
+      end
+    end
     if (label_queue.size() == 0) begin
       fail($sformatf("PCS beat %h (last %0d) with no resolved frame", pcs_label, pcs_last));
       return;
     end
     entry = label_queue.pop_front();
-    matching = '0;
-    for (int variant = 0; variant < FIFO_VARIANTS; variant++) begin
-      if (variants_alive[variant] &&
-          pcs_label === entry.record.expected_labels(entry.beat, entry.cosets, variant)) matching[variant] = 1'b1;
-    end
+    matching = label_fits(entry, pcs_label, 1'b1) & variants_alive;
     if (matching == '0) begin
-      fail($sformatf("frame %0d PCS beat %0d: pcs_label %h, expected %h (cosets %h)", entry.record.number, entry.beat,
-                     pcs_label, entry.record.expected_labels(entry.beat, entry.cosets, 0), entry.cosets));
+      fail($sformatf("frame %0d PCS beat %0d: pcs_label %h, expected %h (cosets %h%s)", entry.record.number, entry.beat,
+                     pcs_label, entry.blank ? 28'd0 : entry.record.expected_labels(entry.beat, entry.cosets, 0),
+                     entry.cosets, entry.record.expired ? ", expired, or 0 from an even point" : ""));
     end else begin
-      variants_alive = variants_alive & matching;
+      variants_alive = matching;
     end
     if (compare_frame_file && entry.record.number == 0 &&
         {pcs_last, pcs_label} !== frame_vectors[704 + entry.beat][28:0]) begin
@@ -873,7 +970,55 @@ module sdm_tb;
     if (pcs_last !== (entry.beat == FRAME_BEATS - 1)) fail($sformatf("frame %0d PCS beat %0d: pcs_last %b",
                                                                        entry.record.number, entry.beat, pcs_last));
     total_label_beats++;
-    if (entry.beat == FRAME_BEATS - 1) slot_busy[entry.record.slot] = 1'b0;
+    pcs_mid_frame = entry.beat != FRAME_BEATS - 1;
+    if (entry.beat == FRAME_BEATS - 1 && !entry.record.ended) begin
+      entry.record.ended = 1'b1;
+      entry.record.end_edge = cycle;
+    end
+  endfunction
+
+  // A new frame claims its slot two edges after its first beat. The frame
+  // that held the slot expires unless its pcs_last was taken before then.
+  function automatic void take_claims();
+    while (claim_edges.size() > 0 && claim_edges[0] <= cycle) begin
+      frame_record old;
+      old = claim_records.pop_front();
+      void'(claim_edges.pop_front());
+      if (!old.ended) expire(old);
+    end
+  endfunction
+
+  function automatic void expire(frame_record record);
+    record.expired = 1'b1;
+    record.claim_edge = cycle;
+    record.may_match = '1;
+    record.may_zero = '0;
+    total_expired++;
+    count_event(REG_EXPIRED, BIT_EXPIRED);
+
+    // not started, started and open, or ended
+    record.claim_state = CLAIM_ENDED;
+    if (slot_waiting[record.slot] && waiting_record[record.slot] == record) begin
+      record.claim_state = CLAIM_NOT_STARTED;
+      slot_waiting[record.slot] = 1'b0;
+      blank_queue.push_back(record);
+      total_blank++;
+    end else if (bits_active && bits_resolving && bits_record == record) begin
+      record.claim_state = CLAIM_STARTED;
+      for (int beat = 4 * ((bits_beat < LLR_BEATS) ? bits_beat : LLR_BEATS); beat < FRAME_BEATS; beat++) begin
+        label_entry entry;
+        entry = new(record, beat, 16'd0, 1'b1);
+        label_queue.push_back(entry);
+      end
+      bits_active = 1'b0;
+      bits_resolving = 1'b0;
+      total_closed++;
+    end else if (record.decoded_edge < 0) begin
+      fail($sformatf("frame %0d: slot %0d claimed before its LLR beats were all taken", record.number, record.slot));
+    end
+    note($sformatf("frame %0d in slot %0d expires, its decoded frame %s", record.number, record.slot,
+                   (record.claim_state == CLAIM_NOT_STARTED) ? "not started" :
+                   (record.claim_state == CLAIM_STARTED) ? "started" : "ended"));
   endfunction
 
   function automatic void check_holds();
@@ -892,6 +1037,7 @@ module sdm_tb;
   always @(posedge clk) begin
     bit reset_starts;
     reset_starts = (rst_n !== 1'b1) && (core_samples[0] === 1'b1 || cycle <= 1);
+    if (rst_n === 1'b1 && core_samples[0] !== 1'b1 && core_judging) core_rise_edge = cycle;
     core_samples = {core_samples[1:0], rst_n === 1'b1};
     core_held_last = core_held;
     core_held = core_samples != 3'b111;
@@ -915,8 +1061,9 @@ module sdm_tb;
     end
     if (!core_held && core_held_last) core_release_edge = cycle;
 
-    // transfers, admission first
+    // claims, then transfers with admission first
     if (!core_held) begin
+      take_claims();
       if (eq_valid === 1'b1) take_beat(cycle, eq_sample);
       if (dec_llr_valid === 1'b1 && dec_llr_ready === 1'b1) check_llr_beat();
       if (dec_bit_valid === 1'b1 && dec_bit_ready === 1'b1) take_decoded_beat();
@@ -928,7 +1075,7 @@ module sdm_tb;
       for (int register = 0; register < CORE_REGS; register++) begin
         int value;
         if (register >= REG_NOISE0) value = int'(accumulator[register - REG_NOISE0][23:8]);
-        else if (register == REG_STATUS) value = (core_model[variant][REG_STATUS] & 32'h3F) | (int'(core_held) << BIT_CORE_RESET);
+        else if (register == REG_STATUS) value = (core_model[variant][REG_STATUS] & STICKY_BITS) | (int'(core_held) << BIT_CORE_RESET);
         else value = core_model[variant][register];
         core_history[cycle % HISTORY][variant][register] = value;
       end
@@ -970,6 +1117,10 @@ module sdm_tb;
   longint       decoder_first_valid = -1;
   int           decoder_tx_beat = 0;
   int           allowance_misses = 0;
+  int           partial_lengths [$];
+  decoded_frame partial_rests [$];
+  bit           decoder_paused = 1'b0;
+  bit           decoder_manual = 1'b0;
 
   function automatic decoded_frame decoded_copy(decoded_frame original);
     decoded_frame copy;
@@ -977,6 +1128,8 @@ module sdm_tb;
     copy.last_beat = original.last_beat;
     copy.release_edge = original.release_edge;
     copy.final_edge = original.final_edge;
+    copy.open_end = original.open_end;
+    copy.pause_after = original.pause_after;
     for (int beat = 0; beat < 64; beat++) copy.bits[beat] = original.bits[beat];
     return copy;
   endfunction
@@ -1013,6 +1166,29 @@ module sdm_tb;
         for (int beat = LLR_BEATS; beat < 36; beat++) frame.bits[beat] = {rng_decoder.next(), rng_decoder.next()};
         decoder_queue.push_back(frame);
       end
+
+      // The first beats go out without dec_bit_last and the decoder then
+      // pauses, so that no later frame runs on into the open one. The rest
+      // waits in partial_rests for the run to send or forget.
+      ACTION_PARTIAL: begin
+        decoded_frame rest;
+        int partial_beats;
+        partial_beats = (partial_lengths.size() > 0) ? partial_lengths.pop_front() : 6;
+        rest = new(tag, LLR_BEATS - partial_beats);
+        for (int beat = 0; beat < rest.beats; beat++) rest.bits[beat] = frame.bits[partial_beats + beat];
+        partial_rests.push_back(rest);
+        frame.beats = partial_beats;
+        frame.last_beat = partial_beats - 1;
+        frame.open_end = 1'b1;
+        frame.pause_after = 1'b1;
+        decoder_queue.push_back(frame);
+      end
+
+      // held at the head of the queue until the run sets its release edge
+      ACTION_LATE: begin
+        frame.release_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+        decoder_queue.push_back(frame);
+      end
       default: decoder_queue.push_back(frame);
     endcase
     if (action != ACTION_HOLD) begin
@@ -1022,15 +1198,16 @@ module sdm_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (rst_n !== 1'b1) begin
+    if (rst_n !== 1'b1 && !decoder_manual) begin
       decoder_queue.delete();
       held_frames.delete();
       decoder_rx_beat = 0;
       decoder_tx_beat = 0;
       decoder_first_valid = -1;
+      decoder_paused = 1'b0;
       dec_llr_ready <= 1'b0;
       dec_bit_valid <= 1'b0;
-    end else begin
+    end else if (!decoder_manual) begin
       bit send;
 
       // LLR side
@@ -1064,6 +1241,7 @@ module sdm_tb;
         end
         decoder_tx_beat++;
         if (decoder_tx_beat > decoder_queue[0].last_beat) begin
+          if (decoder_queue[0].pause_after) decoder_paused = 1'b1;
           void'(decoder_queue.pop_front());
           decoder_tx_beat = 0;
         end
@@ -1071,13 +1249,13 @@ module sdm_tb;
       send = 1'b0;
       if (dec_bit_valid === 1'b1 && dec_bit_ready !== 1'b1) begin
         send = 1'b1;
-      end else if (decoder_queue.size() > 0 && cycle + 1 >= decoder_queue[0].release_edge) begin
+      end else if (decoder_queue.size() > 0 && !decoder_paused && cycle + 1 >= decoder_queue[0].release_edge) begin
         send = rng_decoder.chance(decoder_valid_percent) || (decoder_valid_on_ready && dec_bit_ready === 1'b1);
         if (decoder_allowance && decoder_tx_beat == decoder_queue[0].last_beat) send = cycle + 1 >= decoder_queue[0].final_edge;
       end
       if (send && !(dec_bit_valid === 1'b1 && dec_bit_ready !== 1'b1)) begin
         dec_bit_data <= decoder_queue[0].bits[decoder_tx_beat];
-        dec_bit_last <= decoder_tx_beat == decoder_queue[0].last_beat;
+        dec_bit_last <= decoder_tx_beat == decoder_queue[0].last_beat && !decoder_queue[0].open_end;
         dec_bit_tag <= decoder_queue[0].tag;
       end
       dec_bit_valid <= send;
@@ -1089,9 +1267,13 @@ module sdm_tb;
   // ==========================================================================
 
   int pcs_ready_percent = 100;
+  int pcs_force = -1;
 
+  // pcs_force holds ready at 0 or 1, also through a core reset, for the
+  // runs that steer single handshakes.
   always @(posedge clk) begin
-    if (rst_n !== 1'b1) pcs_ready <= 1'b0;
+    if (pcs_force >= 0) pcs_ready <= pcs_force[0];
+    else if (rst_n !== 1'b1) pcs_ready <= 1'b0;
     else pcs_ready <= rng_pcs.chance(pcs_ready_percent);
   end
 
@@ -1099,6 +1281,7 @@ module sdm_tb;
   // AXI master
   // ==========================================================================
 
+  bit          axi_manual = 1'b0;
   int          axi_valid_percent = 100;
   bit          axi_valid_on_ready = 1'b0;
   int          axi_bready_percent = 100;
@@ -1132,7 +1315,7 @@ module sdm_tb;
   endfunction
 
   always @(posedge aclk) begin
-    if (aresetn !== 1'b1) begin
+    if (aresetn !== 1'b1 && !axi_manual) begin
       aw_queue.delete();
       w_queue.delete();
       ar_queue.delete();
@@ -1141,7 +1324,7 @@ module sdm_tb;
       s_axi_arvalid <= 1'b0;
       s_axi_bready <= 1'b0;
       s_axi_rready <= 1'b0;
-    end else begin
+    end else if (!axi_manual) begin
       // write address
       if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1) void'(aw_queue.pop_front());
       if (!(s_axi_awvalid === 1'b1 && s_axi_awready !== 1'b1)) begin
@@ -1251,6 +1434,10 @@ module sdm_tb;
   longint      b_shown_edge = -1000;
   logic        axi_core_sample = 1'b0;
   longint      axi_core_reset_edge = -100;
+  longint      axi_reset_edge = -100;
+  longint      axi_rise_edge = -100;
+  longint      axi_taken_edge [3] = '{-1, -1, -1};
+  longint      b_taken_edge = -1;
   longint      write_edges [$];
   logic        last_b_valid = 1'b0;
   logic        last_b_ready = 1'b0;
@@ -1268,7 +1455,7 @@ module sdm_tb;
   function automatic bit is_core_register(logic [7:0] address);
     logic [7:0] offset;
     offset = address & 8'hFC;
-    return offset == ADDR_COMMAND || offset == ADDR_STATUS || (offset >= ADDR_FRAMES && offset <= ADDR_LONGS) ||
+    return offset == ADDR_COMMAND || offset == ADDR_STATUS || (offset >= ADDR_FRAMES && offset <= ADDR_EXPIRED) ||
            (offset >= ADDR_NOISE0 && offset <= ADDR_NOISE0 + 12);
   endfunction
 
@@ -1284,7 +1471,7 @@ module sdm_tb;
     logic [7:0] offset;
     offset = address & 8'hFC;
     if (offset == ADDR_CONFIG || offset == ADDR_NOISE_TC || offset == ADDR_COMMAND || offset == ADDR_STATUS) return RESP_OKAY;
-    if ((offset >= ADDR_FRAMES && offset <= ADDR_LONGS) || (offset >= ADDR_NOISE0 && offset <= ADDR_NOISE0 + 12)) return RESP_SLVERR;
+    if ((offset >= ADDR_FRAMES && offset <= ADDR_EXPIRED) || (offset >= ADDR_NOISE0 && offset <= ADDR_NOISE0 + 12)) return RESP_SLVERR;
     return RESP_DECERR;
   endfunction
 
@@ -1336,7 +1523,7 @@ module sdm_tb;
       if (data[1]) clear_counters();
     end
     if (offset == ADDR_STATUS && strobes[0]) begin
-      for (int variant = 0; variant < FIFO_VARIANTS; variant++) core_model[variant][REG_STATUS] &= ~int'(data[5:0]);
+      for (int variant = 0; variant < FIFO_VARIANTS; variant++) core_model[variant][REG_STATUS] &= ~(int'(data) & STICKY_BITS);
     end
   endfunction
 
@@ -1412,6 +1599,7 @@ module sdm_tb;
     axi_core_sample = rst_n;
 
     reset_starts = (aresetn !== 1'b1) && (axi_samples[0] === 1'b1 || cycle <= 2);
+    if (aresetn === 1'b1 && axi_samples[0] !== 1'b1 && axi_judging) axi_rise_edge = cycle;
     axi_samples = {axi_samples[1:0], aresetn === 1'b1};
     axi_held_last = axi_held;
     axi_held = axi_samples != 3'b111;
@@ -1451,12 +1639,20 @@ module sdm_tb;
       writes_done = writes_issued;
       reads_done = reads_issued;
       axi_judging = 1'b1;
+      axi_reset_edge = cycle;
+      for (int channel = 0; channel < 3; channel++) axi_taken_edge[channel] = -1;
     end
 
     if (!axi_held) begin
       // requests
-      if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1) aw_seen.push_back(s_axi_awaddr);
-      if (s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1) w_seen.push_back({s_axi_wstrb, s_axi_wdata});
+      if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1) begin
+        aw_seen.push_back(s_axi_awaddr);
+        if (axi_taken_edge[0] < 0) axi_taken_edge[0] = cycle;
+      end
+      if (s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1) begin
+        w_seen.push_back({s_axi_wstrb, s_axi_wdata});
+        if (axi_taken_edge[1] < 0) axi_taken_edge[1] = cycle;
+      end
       while (aw_seen.size() > 0 && w_seen.size() > 0) begin
         logic [7:0] address;
         logic [35:0] payload;
@@ -1468,6 +1664,7 @@ module sdm_tb;
       end
       if (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1) begin
         if (last_write_edge == cycle && last_write_address == (s_axi_araddr & 8'hFC)) meetings++;
+        if (axi_taken_edge[2] < 0) axi_taken_edge[2] = cycle;
         r_address.push_back(s_axi_araddr);
         r_edge.push_back(cycle);
         r_id.push_back(reads_done + r_address.size() - 1);
@@ -1490,6 +1687,7 @@ module sdm_tb;
             fail($sformatf("write of core register 0x%02h answered during the core reset", address));
           end
           if (write_response(address) == RESP_OKAY) apply_response(address, payload[31:0], payload[35:32]);
+          b_taken_edge = cycle;
           writes_done++;
         end
       end
@@ -1573,8 +1771,8 @@ module sdm_tb;
     deadline = cycle + limit;
     busy = 1'b1;
     while (busy && cycle < deadline) begin
-      busy = eq_busy || label_queue.size() > 0 || decoder_queue.size() > 0 || held_frames.size() > 0 ||
-             bits_active || writes_done != writes_issued || reads_done != reads_issued;
+      busy = eq_busy || label_queue.size() > 0 || blank_queue.size() > 0 || decoder_queue.size() > 0 ||
+             held_frames.size() > 0 || bits_active || writes_done != writes_issued || reads_done != reads_issued;
       for (int index = 0; index < llr_queue.size(); index++) begin
         if (llr_queue[index] != writing_record || frame_position == 0) busy = 1'b1;
       end
@@ -1592,12 +1790,13 @@ module sdm_tb;
     for (logic [7:0] address = 8'h00; address <= 8'h3C; address += 4) axi_read(address, data);
   endtask
 
-  task automatic require_counts(int drops, int overruns, int stales, int shorts, int longs);
+  task automatic require_counts(int drops, int overruns, int stales, int shorts, int longs, int expired = 0);
     require_register(ADDR_DROPS, drops, "DROP_COUNT");
     require_register(ADDR_OVERRUNS, overruns, "OVERRUN_COUNT");
     require_register(ADDR_STALES, stales, "STALE_COUNT");
     require_register(ADDR_SHORTS, shorts, "SHORT_COUNT");
     require_register(ADDR_LONGS, longs, "LONG_COUNT");
+    require_register(ADDR_EXPIRED, expired, "EXPIRED_COUNT");
   endtask
 
   task automatic report_frame_interval(string label);
@@ -1672,11 +1871,11 @@ module sdm_tb;
   task automatic test_stalls();
     bit harsh;
     harsh = (seed % 2) == 0;
-    decoder_ready_percent = harsh ? 15 : 60;
+    decoder_ready_percent = harsh ? 8 : 60;
     decoder_valid_percent = 60;
     decoder_valid_on_ready = 1'b1;
     decoder_latency = harsh ? 400 : 60;
-    pcs_ready_percent = harsh ? 20 : 55;
+    pcs_ready_percent = harsh ? 12 : 55;
     axi_valid_percent = 40;
     axi_valid_on_ready = 1'b1;
     axi_bready_percent = 35;
@@ -1684,7 +1883,7 @@ module sdm_tb;
     noise_amplitude = 28;
     fork
       begin
-        send_beats(6 * FRAME_BEATS, harsh ? CADENCE_WORKLOAD : CADENCE_RANDOM);
+        send_beats((harsh ? 8 : 6) * FRAME_BEATS, harsh ? CADENCE_WORKLOAD : CADENCE_RANDOM);
         background_stop = 1'b1;
       end
       axi_background();
@@ -1695,6 +1894,7 @@ module sdm_tb;
     axi_rready_percent = 100;
     read_all_registers();
     if (harsh && total_dropped == 0) fail("stalls: the slow decoder caused no drop");
+    if (harsh && total_expired == 0) fail("stalls: the slow decoder and PCS caused no expiry");
     $display("stalls: valid raised in the cycle after ready fell: dec_bit %0d, AW %0d, W %0d, AR %0d",
              bits_after_fall, requests_after_fall[0], requests_after_fall[1], requests_after_fall[2]);
     if (bits_after_fall == 0) fail("stalls: no decoded beat offered in the cycle after dec_bit_ready fell");
@@ -1706,6 +1906,9 @@ module sdm_tb;
   task automatic test_allowance();
     int within_drops;
     int edge_drops;
+    int edge_expiries;
+    int drops;
+    int expiries;
     if (K_LLR == 0 || K_BIT == 0) begin
       fail("allowance: K_llr and K_bit are not set in the bench");
       return;
@@ -1719,7 +1922,9 @@ module sdm_tb;
     within_drops = total_dropped;
     if (within_drops != 0) fail($sformatf("allowance: %0d frames dropped within the allowances", within_drops));
     if (allowance_misses != 0) fail($sformatf("allowance: %0d handshakes missed their planned edge", allowance_misses));
+    if (total_expired != 0) fail($sformatf("allowance: %0d frames expired within the allowances", total_expired));
     require_register(ADDR_DROPS, 0, "DROP_COUNT within the allowances");
+    require_register(ADDR_EXPIRED, 0, "EXPIRED_COUNT within the allowances");
 
     // one cycle beyond both
     decoder_llr_extra = 1;
@@ -1727,28 +1932,46 @@ module sdm_tb;
     send_beats(4 * FRAME_BEATS, CADENCE_WORKLOAD);
     drain(6000);
     edge_drops = total_dropped - within_drops;
+    edge_expiries = total_expired;
 
-    // far beyond, where frames must drop
-    decoder_llr_extra = frame_period / 4;
+    // far beyond A_bit alone, where frames expire and none drop
+    drops = total_dropped;
+    expiries = total_expired;
+    decoder_llr_extra = 0;
     decoder_bit_extra = frame_period / 2;
     send_beats(6 * FRAME_BEATS, CADENCE_WORKLOAD);
     drain(8000);
-    if (total_dropped == within_drops + edge_drops) fail("allowance: no drop far beyond the allowances");
+    if (total_dropped != drops) fail("allowance: frames dropped with only the decoded frames late");
+    if (total_expired == expiries) fail("allowance: no expiry far beyond A_bit");
+    expiries = total_expired - expiries;
+
+    // far beyond A_llr, where frames must drop
+    drops = total_dropped;
+    decoder_llr_extra = frame_period / 4;
+    decoder_bit_extra = 0;
+    send_beats(6 * FRAME_BEATS, CADENCE_WORKLOAD);
+    drain(8000);
+    if (total_dropped == drops) fail("allowance: no drop far beyond A_llr");
     read_all_registers();
-    $display("allowance: K_llr %0d, K_bit %0d, T %0d; dropped %0d one cycle beyond, %0d far beyond",
-             K_LLR, K_BIT, frame_period, edge_drops, total_dropped - within_drops - edge_drops);
+    $display("allowance: K_llr %0d, K_bit %0d, T %0d; one cycle beyond: %0d dropped, %0d expired", K_LLR, K_BIT,
+             frame_period, edge_drops, edge_expiries);
+    $display("allowance: far beyond A_bit: %0d expired; far beyond A_llr: %0d dropped", expiries, total_dropped - drops);
   endtask
 
   task automatic test_decoder_errors();
     decoded_frame late;
     decoded_frame stale;
+    longint deadline;
     decoder_latency = 24;
     decoder_actions = '{ACTION_NORMAL, ACTION_LOSE, ACTION_REPEAT, ACTION_SHORT, ACTION_LONG};
     fork
       send_beats(10 * FRAME_BEATS, CADENCE_EVERY3);
       begin
-        // late answer for the lost frame, then a frame for a slot that is not waiting
+        // late answer for the lost frame once frame 5 has claimed its slot,
+        // then a frame for a slot that is not waiting
         while (decoder_rx_frames < 5 || decoder_queue.size() > 0) step_clk();
+        deadline = cycle + 4 * frame_period;
+        while (!admitted_records[1].expired && cycle < deadline) step_clk();
         wait_edges(200);
         late = new(2'd1, LLR_BEATS);
         for (int beat = 0; beat < LLR_BEATS; beat++) late.bits[beat] = {rng_test.next(), rng_test.next()};
@@ -1766,14 +1989,15 @@ module sdm_tb;
     join
     drain(8000);
     read_all_registers();
-    $display("decoder_errors: stale %0d, short %0d, long %0d, dropped %0d", core_model[0][REG_STALES],
-             core_model[0][REG_SHORTS], core_model[0][REG_LONGS], core_model[0][REG_DROPS]);
-    if (core_model[0][REG_STALES] < 2 || core_model[0][REG_SHORTS] != 1 || core_model[0][REG_LONGS] != 1 ||
-        core_model[0][REG_DROPS] == 0) begin
-      fail($sformatf("decoder_errors: cases not all reached (stale %0d short %0d long %0d drop %0d)",
-                     core_model[0][REG_STALES], core_model[0][REG_SHORTS], core_model[0][REG_LONGS],
-                     core_model[0][REG_DROPS]));
+    $display("decoder_errors: stale %0d, short %0d, long %0d, dropped %0d, expired %0d", core_model[0][REG_STALES],
+             core_model[0][REG_SHORTS], core_model[0][REG_LONGS], core_model[0][REG_DROPS], core_model[0][REG_EXPIRED]);
+    if (core_model[0][REG_STALES] < 2 || core_model[0][REG_SHORTS] != 1 || core_model[0][REG_LONGS] != 1) begin
+      fail($sformatf("decoder_errors: cases not all reached (stale %0d short %0d long %0d)",
+                     core_model[0][REG_STALES], core_model[0][REG_SHORTS], core_model[0][REG_LONGS]));
     end
+    require_register(ADDR_DROPS, 0, "DROP_COUNT after the lost frame");
+    require_register(ADDR_EXPIRED, 1, "EXPIRED_COUNT after the lost frame");
+    if (admitted_records[1].claim_state != CLAIM_NOT_STARTED) fail("decoder_errors: the lost frame 1 did not expire unstarted");
 
     // Decoded frames out of order. Every third frame is held back and
     // returned after the next one, so that each slot in turn overtakes a
@@ -2014,6 +2238,61 @@ module sdm_tb;
     send_beats(FRAME_BEATS, CADENCE_WORKLOAD);
     drain(4000);
     read_all_registers();
+
+    // One of each command and then two of each before each reset. The AXI
+    // reset comes first, and with one of each the core reset follows an
+    // odd count since the AXI reset and then since the core reset.
+    for (int count = 1; count <= 2; count++) begin
+      commands_then_axi_reset(count);
+      issue_commands(count);
+      core_reset(8);
+      restart_with_frame($sformatf("%0d of each command since the AXI reset", count));
+      if (count == 1) begin
+        issue_commands(1);
+        core_reset(8);
+        restart_with_frame("one of each command since the core reset");
+      end
+    end
+  endtask
+
+  task automatic issue_commands(int count);
+    repeat (count) axi_write(ADDR_STATUS, STICKY_BITS);
+    repeat (count) axi_write(ADDR_COMMAND, 32'h2);
+    repeat (count) axi_write(ADDR_COMMAND, 32'h1);
+    wait_edges(12);
+  endtask
+
+  // An AXI reset in mid-frame after the commands, with a counter and a
+  // sticky bit set. A stale decoded frame for the slot being written sets
+  // both. The reset must leave every core register and frame boundary alone.
+  task automatic commands_then_axi_reset(int count);
+    int admitted;
+    issue_commands(count);
+    admitted = total_admitted;
+    fork
+      send_beats(2 * FRAME_BEATS + count, CADENCE_WORKLOAD);
+      begin
+        decoded_frame stale;
+        while (!(total_admitted > admitted && frame_position >= 8)) step_clk();
+        stale = new(writing_record.slot[1:0], LLR_BEATS);
+        stale.release_edge = cycle;
+        decoder_queue.push_back(stale);
+        while (!(total_admitted > admitted + 1 && frame_position == 60)) step_clk();
+        if (core_model[0][REG_FRAMES] == 0 || core_model[0][REG_STALES] == 0 || core_model[0][REG_STATUS] == 0) begin
+          fail("axi_reset: no counter or sticky bit set before the AXI reset");
+        end
+        while (aclk !== 1'b1) step_clk();
+        aresetn <= 1'b0;
+        repeat (4) step_aclk();
+        aresetn <= 1'b1;
+        repeat (4) step_aclk();
+      end
+    join
+    drain(4000);
+    read_all_registers();
+    require_register(ADDR_FRAMES, 2, $sformatf("FRAME_COUNT across an AXI reset after %0d of each command", count));
+    require_register(ADDR_STALES, 1, $sformatf("STALE_COUNT across an AXI reset after %0d of each command", count));
+    require_register(ADDR_STATUS, 1 << BIT_STALE, $sformatf("STATUS across an AXI reset after %0d of each command", count));
   endtask
 
   task automatic test_slicer_edges();
@@ -2106,7 +2385,7 @@ module sdm_tb;
     drain(4000);
     axi_read(ADDR_STATUS, status_value);
     if (status_value[BIT_OVERRUN] !== 1'b1) fail("STATUS.overrun not set after the first burst");
-    axi_write(ADDR_STATUS, 32'h3F);
+    axi_write(ADDR_STATUS, STICKY_BITS);
     require_register(ADDR_STATUS, 0, "STATUS after writing ones");
 
     // slips on both aclk phases, then two slips before one beat
@@ -2153,7 +2432,7 @@ module sdm_tb;
     require_register(ADDR_FRAMES, 0, "FRAME_COUNT after COMMAND.clear");
     send_beats(FRAME_BEATS + 1, CADENCE_WORKLOAD);
     drain(4000);
-    axi_write(ADDR_STATUS, 32'h3F);
+    axi_write(ADDR_STATUS, STICKY_BITS);
     require_register(ADDR_STATUS, 0, "STATUS after writing ones");
     require_register(ADDR_FRAMES, 1, "FRAME_COUNT after the clear");
     read_all_registers();
@@ -2194,14 +2473,380 @@ module sdm_tb;
     if (dropped_erasures == 0) fail("overrun: the burst in the dropped frame erased no beat");
   endtask
 
+  function automatic void require_claim_state(int number, int state, string what);
+    if (number >= admitted_records.size()) begin
+      fail($sformatf("expiry: frame %0d (%s) was never admitted", number, what));
+    end else if (admitted_records[number].claim_state != state) begin
+      fail($sformatf("expiry: frame %0d (%s) has claim state %0d, expected %0d", number, what,
+                     admitted_records[number].claim_state, state));
+    end
+  endfunction
+
+  task automatic wait_admitted(int number, string what);
+    longint deadline;
+    deadline = cycle + 8 * frame_period;
+    while (admitted_count <= number && cycle < deadline) step_clk();
+    if (admitted_count <= number) fail($sformatf("expiry: frame %0d was not admitted in time (%s)", number, what));
+  endtask
+
+  // Call with the decoder paused behind a partial frame. Decoding resumes in
+  // the cycle after the claim's first beat, so that the next decoded beat is
+  // taken exactly at the claim edge if dec_bit_ready is high.
+  task automatic resume_after_claim(int number, bit send_rest);
+    decoded_frame rest;
+    wait_admitted(number + 4, "claim of a partial frame");
+    if (admitted_count <= number + 4) return;
+    rest = partial_rests.pop_front();
+    if (send_rest) begin
+      rest.release_edge = cycle;
+      decoder_queue.push_front(rest);
+    end
+    decoder_paused = 1'b0;
+    wait_edges(4);
+    if (decoded_start_edge != admitted_records[number].claim_edge) begin
+      fail($sformatf("expiry: decoding resumed at edge %0d, not at the claim edge %0d of frame %0d", decoded_start_edge,
+                     admitted_records[number].claim_edge, number));
+    end
+  endtask
+
+  function automatic bit last_beat_next(int number);
+    if (label_queue.size() == 0) return 1'b0;
+    return label_queue[0].record.number == number && label_queue[0].beat == FRAME_BEATS - 1 && !label_queue[0].blank;
+  endfunction
+
+  // Call with a decoded frame held at the head of the decoder queue and
+  // frames sent every third cycle. Its first beat is offered at t0 + offset
+  // of frame number + 4, which claims the slot of frame number at t0 + 2.
+  task automatic release_at_claim(int number, int offset);
+    longint t0;
+    wait_admitted(number + 3, "frame before a claim");
+    while (frame_position != FRAME_BEATS - 1 || admitted_count != number + 4) step_clk();
+    t0 = last_beat_edge + 6;
+    if (decoder_queue.size() == 0) begin
+      fail($sformatf("expiry: no decoded frame waits before the claim of frame %0d", number));
+      return;
+    end
+    decoder_queue[0].release_edge = t0 + offset;
+    while (cycle < t0 + offset) step_clk();
+    $display("expiry: held decoded frame starts at t0 + %0d of frame %0d", decoded_start_edge - t0, number + 4);
+    if (decoded_start_edge != t0 + offset) fail("expiry: the held decoded frame did not start at the planned edge");
+    wait_admitted(number + 4, "claim after a held decoded frame");
+    if (admitted_count <= number + 4 || admitted_records[number + 4].admit_edge != t0) fail("expiry: t0 was not where planned");
+  endtask
+
+  // Holds the frame's last PCS beat at the port until the frame four
+  // places later is admitted at t0, and lets it be taken at t0 + offset.
+  task automatic steer_last_beat(int number, int offset);
+    longint t0;
+    while (!last_beat_next(number)) step_clk();
+    pcs_force = 0;
+    pcs_ready <= 1'b0;
+    wait_admitted(number + 4, "claim of a held frame");
+    if (admitted_count <= number + 4) return;
+    t0 = admitted_records[number + 4].admit_edge;
+    repeat (offset - 1) step_clk();
+    if (pcs_valid !== 1'b1 || pcs_last !== 1'b1) fail($sformatf("expiry: pcs_last of frame %0d is not waiting", number));
+    pcs_force = 1;
+    pcs_ready <= 1'b1;
+    step_clk();
+    pcs_force = -1;
+    $display("expiry: pcs_last of frame %0d taken at t0 + %0d of frame %0d", number,
+             admitted_records[number].end_edge - t0, number + 4);
+    if (admitted_records[number].end_edge != t0 + offset) fail("expiry: pcs_last was not taken at the planned edge");
+  endtask
+
+  task automatic test_expiry();
+    logic [31:0] status_value;
+    int first;
+    watchdog_edges = 40000;
+    decoder_latency = 48;
+    noise_amplitude = 24;
+
+    // Frame 0 is lost for good, then frames 5 to 8. Each expires unstarted
+    // when the frame four places later claims its slot.
+    decoder_actions = '{ACTION_LOSE, ACTION_NORMAL, ACTION_NORMAL, ACTION_NORMAL, ACTION_NORMAL,
+                        ACTION_LOSE, ACTION_LOSE, ACTION_LOSE, ACTION_LOSE};
+    send_beats(13 * FRAME_BEATS, CADENCE_EVERY3);
+    drain(6000);
+    read_all_registers();
+    for (int number = 0; number < 13; number++) begin
+      require_claim_state(number, (number == 0 || (number >= 5 && number <= 8)) ? CLAIM_NOT_STARTED : 0, "lost frames");
+    end
+    if (total_blank != 5) fail($sformatf("expiry: %0d blank frames, expected 5", total_blank));
+    require_register(ADDR_FRAMES, 13, "FRAME_COUNT after lost frames");
+    require_counts(0, 0, 0, 0, 0, 5);
+    require_register(ADDR_STATUS, 1 << BIT_EXPIRED, "STATUS after lost frames");
+
+    // clearing the new bit and counter
+    axi_write(ADDR_STATUS, 1 << BIT_EXPIRED);
+    require_register(ADDR_STATUS, 0, "STATUS after clearing expired");
+    axi_write(ADDR_COMMAND, 32'h2);
+    wait_edges(12);
+    require_register(ADDR_EXPIRED, 0, "EXPIRED_COUNT after COMMAND.clear");
+
+    // Decoded frames that stop partway, after 6 and after 21 beats. Each is
+    // closed at its claim and padded with labels 0. The rest of the first
+    // is sent from the claim edge on and is stale, that of the second never.
+    // The padding takes the resolver for up to 208 cycles, so the stream
+    // pauses for a frame after each claim to let the next frame end in time.
+    first = admitted_count;
+    partial_lengths = '{6, 21};
+    decoder_actions = '{ACTION_PARTIAL, ACTION_NORMAL, ACTION_NORMAL, ACTION_NORMAL, ACTION_PARTIAL};
+    fork
+      begin
+        send_beats(5 * FRAME_BEATS, CADENCE_EVERY3);
+        wait_edges(3 * FRAME_BEATS);
+        send_beats(4 * FRAME_BEATS, CADENCE_EVERY3);
+        wait_edges(3 * FRAME_BEATS);
+        send_beats(FRAME_BEATS, CADENCE_EVERY3);
+      end
+      begin
+        resume_after_claim(first, 1'b1);
+        resume_after_claim(first + 4, 1'b0);
+      end
+    join
+    drain(6000);
+    read_all_registers();
+    for (int number = first; number < first + 10; number++) begin
+      require_claim_state(number, (number == first || number == first + 4) ? CLAIM_STARTED : 0, "partial frames");
+    end
+    require_counts(0, 0, 1, 0, 0, 2);
+
+    // Decoded frames held back until their claim. The first beat of one is
+    // taken at c - 1, so that it is closed after that beat, and of the other
+    // at c, so that it expires unstarted. The rest of each is stale.
+    first = admitted_count;
+    decoder_actions = '{ACTION_LATE, ACTION_NORMAL, ACTION_NORMAL, ACTION_NORMAL, ACTION_LATE};
+    fork
+      begin
+        send_beats(5 * FRAME_BEATS, CADENCE_EVERY3);
+        wait_edges(3 * FRAME_BEATS);
+        send_beats(4 * FRAME_BEATS, CADENCE_EVERY3);
+        wait_edges(3 * FRAME_BEATS);
+        send_beats(FRAME_BEATS, CADENCE_EVERY3);
+      end
+      begin
+        release_at_claim(first, 1);
+        release_at_claim(first + 4, 2);
+      end
+    join
+    drain(6000);
+    read_all_registers();
+    for (int number = first; number < first + 10; number++) begin
+      require_claim_state(number, (number == first) ? CLAIM_STARTED : (number == first + 4) ? CLAIM_NOT_STARTED : 0,
+                          "decoded frames at the claim edge");
+    end
+    require_counts(0, 0, 3, 0, 0, 4);
+
+    // A frame lost for good while the next decoded frame starts six cycles
+    // before the claim. That frame may go ahead of the blank frame.
+    first = admitted_count;
+    decoder_actions = '{ACTION_LOSE, ACTION_LATE};
+    fork
+      begin
+        send_beats(6 * FRAME_BEATS, CADENCE_EVERY3);
+        wait_edges(3 * FRAME_BEATS);
+        send_beats(FRAME_BEATS, CADENCE_EVERY3);
+      end
+      release_at_claim(first, -4);
+    join
+    drain(6000);
+    read_all_registers();
+    for (int number = first; number < first + 7; number++) begin
+      require_claim_state(number, (number == first) ? CLAIM_NOT_STARTED : 0, "decoded frame just before a claim");
+    end
+    require_counts(0, 0, 3, 0, 0, 5);
+
+    // The last decoded beat of a frame is taken, and pcs_ready is then held
+    // low until after the frame four places later has claimed the slot.
+    // That frame is lost, so it must expire in turn, whatever the late
+    // pcs_last of the first one did.
+    first = admitted_count;
+    decoder_actions = '{ACTION_NORMAL, ACTION_NORMAL, ACTION_NORMAL, ACTION_NORMAL, ACTION_LOSE};
+    fork
+      begin
+        send_beats(5 * FRAME_BEATS, CADENCE_EVERY3);
+        wait_edges(3 * FRAME_BEATS);
+        send_beats(4 * FRAME_BEATS, CADENCE_EVERY3);
+      end
+      begin
+        wait_admitted(first, "frame to be held at the PCS port");
+        while (admitted_count > first && admitted_records[first].decoded_end_edge < 0) step_clk();
+        pcs_force = 0;
+        pcs_ready <= 1'b0;
+        wait_admitted(first + 4, "claim of a frame held at the PCS port");
+        wait_edges(16);
+        pcs_force = -1;
+      end
+    join
+    drain(6000);
+    read_all_registers();
+    for (int number = first; number < first + 9; number++) begin
+      require_claim_state(number, (number == first) ? CLAIM_ENDED : (number == first + 4) ? CLAIM_NOT_STARTED : 0,
+                          "PCS held across a claim");
+    end
+    $display("expiry: frame %0d held at the PCS port gives labels 0 from point %0d at the latest", first,
+             admitted_records[first].zero_point);
+    if (admitted_records[first].zero_point >= FRAME_POINTS) fail("expiry: the frame held across its claim gave no labels 0");
+    require_counts(0, 0, 3, 0, 0, 7);
+
+    // pcs_last at t0 + 1, which ends the frame, and at t0 + 2, which is too late
+    first = admitted_count;
+    fork
+      begin
+        send_beats(5 * FRAME_BEATS, CADENCE_EVERY3);
+        wait_edges(3 * FRAME_BEATS / 2);
+        send_beats(FRAME_BEATS, CADENCE_EVERY3);
+      end
+      begin
+        steer_last_beat(first, 1);
+        steer_last_beat(first + 1, 2);
+      end
+    join
+    drain(6000);
+    read_all_registers();
+    require_claim_state(first, 0, "pcs_last at t0 + 1");
+    require_claim_state(first + 1, CLAIM_ENDED, "pcs_last at t0 + 2");
+    require_counts(0, 0, 3, 0, 0, 8);
+    axi_read(ADDR_STATUS, status_value);
+    if (status_value[BIT_EXPIRED] !== 1'b1) fail("STATUS.expired not set after the last expiry");
+    $display("expiry: %0d frames expired, %0d of them unstarted, %0d closed partway; %0d blank frames overtaken",
+             total_expired, total_blank, total_closed, blanks_overtaken);
+  endtask
+
+  task automatic test_reset_ports();
+    longint deadline;
+    int id;
+    noise_amplitude = 20;
+    decoder_latency = 150;
+    decoder_ready_percent = 40;
+
+    // AXI reset alone in mid-traffic. A CONFIG write and a CONFIG read are
+    // offered on AW, W and AR from the edge that samples the reset and held
+    // until they are taken, with both response readies high.
+    fork
+      send_beats(3 * FRAME_BEATS, CADENCE_WORKLOAD);
+      begin
+        while (frame_position != 40) step_clk();
+        while (aclk !== 1'b1) step_clk();
+        axi_manual = 1'b1;
+        aresetn <= 1'b0;
+        s_axi_awvalid <= 1'b1;
+        s_axi_awaddr <= ADDR_CONFIG;
+        s_axi_wvalid <= 1'b1;
+        s_axi_wdata <= 32'h0000_0006;
+        s_axi_wstrb <= 4'hF;
+        s_axi_arvalid <= 1'b1;
+        s_axi_araddr <= ADDR_CONFIG;
+        s_axi_bready <= 1'b1;
+        s_axi_rready <= 1'b1;
+        step_aclk();
+        writes_issued++;
+        reads_issued++;
+        repeat (5) step_aclk();
+        aresetn <= 1'b1;
+        deadline = cycle + 64;
+        while ((s_axi_awvalid || s_axi_wvalid || s_axi_arvalid) && cycle < deadline) begin
+          step_aclk();
+          if (axi_taken_edge[0] >= 0) s_axi_awvalid <= 1'b0;
+          if (axi_taken_edge[1] >= 0) s_axi_wvalid <= 1'b0;
+          if (axi_taken_edge[2] >= 0) s_axi_arvalid <= 1'b0;
+        end
+        while ((writes_done != writes_issued || reads_done != reads_issued) && cycle < deadline) step_aclk();
+        $display("reset_ports: AXI reset at edge %0d, released at %0d; AW, W and AR taken at r + %0d, %0d and %0d aclk edges",
+                 axi_reset_edge, axi_rise_edge, (axi_taken_edge[0] - axi_rise_edge) / 2,
+                 (axi_taken_edge[1] - axi_rise_edge) / 2, (axi_taken_edge[2] - axi_rise_edge) / 2);
+        for (int channel = 0; channel < 3; channel++) begin
+          if (axi_taken_edge[channel] != axi_rise_edge + 6) begin
+            fail($sformatf("reset_ports: AXI request channel %0d first taken at clk edge %0d, expected %0d (r + 3 on aclk)",
+                           channel, axi_taken_edge[channel], axi_rise_edge + 6));
+          end
+        end
+        if (writes_done != writes_issued || reads_done != reads_issued) fail("reset_ports: the held write or read got no response");
+        axi_manual = 1'b0;
+        require_register(ADDR_CONFIG, 32'h0000_0006, "CONFIG written across the AXI reset");
+      end
+    join
+    drain(6000);
+    read_all_registers();
+
+    // Core reset alone while LLR and PCS beats are moving. From the edge that
+    // samples the reset, eq offers a beat in every cycle, a one-beat decoded
+    // frame waits on dec_bit, both readies are high, and a CONFIG write and
+    // a FRAME_COUNT read are posted.
+    fork
+      send_beats(4 * FRAME_BEATS, CADENCE_WORKLOAD);
+      begin
+        deadline = cycle + 6 * frame_period;
+        while (!(llr_beat >= 2 && llr_beat <= 28 && pcs_mid_frame) && cycle < deadline) step_clk();
+        if (cycle >= deadline) fail("reset_ports: LLR and PCS beats never moved together");
+        eq_stop = 1'b1;
+      end
+    join
+    eq_stop = 1'b0;
+    while (last_beat_edge > cycle - 1) step_clk();
+    $display("reset_ports: core reset at LLR beat %0d, PCS beat %0d", llr_beat,
+             (label_queue.size() > 0) ? label_queue[0].beat : -1);
+    rst_n <= 1'b0;
+    eq_valid <= 1'b1;
+    eq_sample <= next_beat();
+    decoder_manual = 1'b1;
+    decoder_queue.delete();
+    held_frames.delete();
+    decoder_rx_beat = 0;
+    decoder_tx_beat = 0;
+    decoder_first_valid = -1;
+    decoder_paused = 1'b0;
+    dec_llr_ready <= 1'b1;
+    dec_bit_valid <= 1'b1;
+    dec_bit_data <= {rng_test.next(), rng_test.next()};
+    dec_bit_last <= 1'b1;
+    dec_bit_tag <= 2'd1;
+    pcs_force = 1;
+    pcs_ready <= 1'b1;
+    axi_post_write(ADDR_CONFIG, 32'h0000_0005, 4'hF, id);
+    axi_post_read(ADDR_FRAMES, id);
+    repeat (8) begin
+      step_clk();
+      eq_sample <= next_beat();
+    end
+    rst_n <= 1'b1;
+
+    // the beat at r + 2 starts frame 0, the decoded beat goes at r + 3
+    while (core_rise_edge < core_reset_edge || cycle < core_rise_edge + 2) begin
+      step_clk();
+      eq_sample <= next_beat();
+    end
+    eq_valid <= 1'b0;
+    last_beat_edge = cycle;
+    while (first_decoded_edge < 0 && cycle < core_rise_edge + 16) step_clk();
+    dec_bit_valid <= 1'b0;
+    dec_bit_last <= 1'b0;
+    $display("reset_ports: core reset at edge %0d, released at %0d; first decoded beat at r + %0d, CONFIG answered at %0d",
+             core_reset_edge, core_rise_edge, first_decoded_edge - core_rise_edge, b_taken_edge);
+    if (first_decoded_edge != core_rise_edge + 3) begin
+      fail($sformatf("reset_ports: decoded beat taken at edge %0d, expected %0d (dec_bit_ready high from r + 2)",
+                     first_decoded_edge, core_rise_edge + 3));
+    end
+    if (b_taken_edge < core_reset_edge || b_taken_edge >= core_rise_edge) fail("reset_ports: CONFIG write not answered during the core reset");
+    decoder_manual = 1'b0;
+    pcs_force = -1;
+    send_beats(2 * FRAME_BEATS - 1, CADENCE_WORKLOAD);
+    drain(6000);
+    read_all_registers();
+    require_register(ADDR_CONFIG, 32'h0000_0005, "CONFIG written during the core reset");
+    require_register(ADDR_FRAMES, 2, "FRAME_COUNT after the core reset");
+    require_counts(0, 0, 1, 0, 0, 0);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
 
   task automatic end_run();
     if (errors == 0) begin
-      $display("%s: %0d frames admitted, %0d dropped, %0d LLR beats and %0d label beats checked in %0d cycles",
-               test_name, total_admitted, total_dropped, total_llr_beats, total_label_beats, cycle);
+      $display("%s: %0d frames admitted, %0d dropped, %0d expired, %0d LLR beats and %0d label beats checked in %0d cycles",
+               test_name, total_admitted, total_dropped, total_expired, total_llr_beats, total_label_beats, cycle);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %s: %0d errors", test_name, errors);
@@ -2245,6 +2890,8 @@ module sdm_tb;
       "axi_reset":      test_axi_reset();
       "slicer_edges":   test_slicer_edges();
       "overrun":        test_overrun();
+      "expiry":         test_expiry();
+      "reset_ports":    test_reset_ports();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     if (variants_alive == '0) fail("no point FIFO timing explains the erasures seen");

@@ -25,6 +25,7 @@ package sdm_tb_pkg;
   localparam logic [7:0] ADDR_STALES   = 8'h1C;
   localparam logic [7:0] ADDR_SHORTS   = 8'h20;
   localparam logic [7:0] ADDR_LONGS    = 8'h24;
+  localparam logic [7:0] ADDR_EXPIRED  = 8'h28;
   localparam logic [7:0] ADDR_NOISE0   = 8'h30;
 
   localparam logic [31:0] CONFIG_RESET   = 32'h0000_000F;
@@ -43,8 +44,9 @@ package sdm_tb_pkg;
   localparam int REG_STALES   = 4;
   localparam int REG_SHORTS   = 5;
   localparam int REG_LONGS    = 6;
-  localparam int REG_NOISE0   = 7;
-  localparam int CORE_REGS    = 11;
+  localparam int REG_EXPIRED  = 7;
+  localparam int REG_NOISE0   = 8;
+  localparam int CORE_REGS    = 12;
 
   // sticky bits of STATUS
   localparam int BIT_OVERRUN    = 0;
@@ -53,7 +55,14 @@ package sdm_tb_pkg;
   localparam int BIT_STALE      = 3;
   localparam int BIT_SHORT      = 4;
   localparam int BIT_LONG       = 5;
+  localparam int BIT_EXPIRED    = 6;
   localparam int BIT_CORE_RESET = 8;
+  localparam int STICKY_BITS    = 32'h7F;
+
+  // state of an expired frame's decoded frame at the claim
+  localparam int CLAIM_NOT_STARTED = 1;
+  localparam int CLAIM_STARTED     = 2;
+  localparam int CLAIM_ENDED       = 3;
 
   // --------------------------------------------------------------------------
   // Random numbers
@@ -263,11 +272,40 @@ package sdm_tb_pkg;
     logic [47:0] candidates [FRAME_POINTS];
     logic [FIFO_VARIANTS-1:0] erased [FRAME_BEATS];
 
+    // port history of the frame and its slot
+    longint     admit_edge;
+    longint     decoded_edge;
+    longint     decoded_end_edge;
+    longint     end_edge;
+    bit         ended;
+
+    // After its claim an expired frame may switch to labels 0 at any even
+    // point, so each timing variant keeps both readings until one fails.
+    bit         expired;
+    int         claim_state;
+    bit         blank_passed;
+    longint     claim_edge;
+    int         zero_point;
+    logic [FIFO_VARIANTS-1:0] may_match;
+    logic [FIFO_VARIANTS-1:0] may_zero;
+
     function new(int number, int buffer, int slot, int clip);
       this.number = number;
       this.buffer = buffer;
       this.slot = slot;
       this.clip = clip;
+      this.admit_edge = -1;
+      this.decoded_edge = -1;
+      this.decoded_end_edge = -1;
+      this.end_edge = -1;
+      this.ended = 1'b0;
+      this.expired = 1'b0;
+      this.claim_state = 0;
+      this.blank_passed = 1'b0;
+      this.claim_edge = -1;
+      this.zero_point = FRAME_POINTS;
+      this.may_match = '1;
+      this.may_zero = '0;
       for (int beat = 0; beat < FRAME_BEATS; beat++) erased[beat] = '0;
       for (int point = 0; point < FRAME_POINTS; point++) begin
         llrs[point] = '0;
@@ -298,16 +336,19 @@ package sdm_tb_pkg;
     endfunction
   endclass
 
-  // expected PCS beat: four points of one input beat and their decoded cosets
+  // expected PCS beat: four points of one input beat and their decoded
+  // cosets, or a beat of labels 0 after an expiry
   class label_entry;
     frame_record record;
     int          beat;
     logic [15:0] cosets;
+    bit          blank;
 
-    function new(frame_record record, int beat, logic [15:0] cosets);
+    function new(frame_record record, int beat, logic [15:0] cosets, bit blank = 1'b0);
       this.record = record;
       this.beat = beat;
       this.cosets = cosets;
+      this.blank = blank;
     endfunction
   endclass
 
@@ -318,6 +359,8 @@ package sdm_tb_pkg;
     int          last_beat;
     longint      release_edge;
     longint      final_edge;
+    bit          open_end;
+    bit          pause_after;
     logic [63:0] bits [64];
 
     function new(logic [1:0] tag, int beats);
@@ -326,6 +369,8 @@ package sdm_tb_pkg;
       this.last_beat = beats - 1;
       this.release_edge = 0;
       this.final_edge = 0;
+      this.open_end = 1'b0;
+      this.pause_after = 1'b0;
       for (int beat = 0; beat < 64; beat++) bits[beat] = '0;
     endfunction
   endclass
