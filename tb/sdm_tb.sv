@@ -1901,6 +1901,44 @@ module sdm_tb;
     if (requests_after_fall[0] == 0 || requests_after_fall[1] == 0 || requests_after_fall[2] == 0) begin
       fail("stalls: an AXI request channel never saw valid in the cycle after ready fell");
     end
+    if (!harsh) counters_apart();
+  endtask
+
+  // Every counter is read at random while EXPIRED_COUNT climbs to 128 and
+  // SHORT_COUNT stays at 1. The count is taken past 127 so that the two
+  // differ in bit 7 as well, where a read decode fault can hide.
+  task automatic counters_apart();
+    watchdog_edges = 60000;
+    axi_write(ADDR_COMMAND, 32'h2);
+    wait_edges(12);
+    decoder_ready_percent = 100;
+    decoder_valid_percent = 100;
+    decoder_latency = 48;
+    pcs_ready_percent = 100;
+    axi_valid_percent = 40;
+    axi_bready_percent = 35;
+    axi_rready_percent = 35;
+
+    // one short frame, then frames lost until 128 have expired
+    decoder_actions = '{ACTION_SHORT};
+    repeat (132) decoder_actions.push_back(ACTION_LOSE);
+    background_stop = 1'b0;
+    fork
+      begin
+        send_beats(133 * FRAME_BEATS, CADENCE_EVERY2);
+        background_stop = 1'b1;
+      end
+      axi_background();
+    join
+    drain(6000);
+    axi_valid_percent = 100;
+    axi_bready_percent = 100;
+    axi_rready_percent = 100;
+    read_all_registers();
+    require_register(ADDR_FRAMES, 133, "FRAME_COUNT after the lost frames");
+    require_counts(0, 0, 0, 1, 0, 128);
+    $display("stalls: SHORT_COUNT %0d and EXPIRED_COUNT %0d at the last reads", core_model[0][REG_SHORTS],
+             core_model[0][REG_EXPIRED]);
   endtask
 
   task automatic test_allowance();
@@ -2710,6 +2748,20 @@ module sdm_tb;
     require_counts(0, 0, 3, 0, 0, 8);
     axi_read(ADDR_STATUS, status_value);
     if (status_value[BIT_EXPIRED] !== 1'b1) fail("STATUS.expired not set after the last expiry");
+
+    // Eight frames lost in a row, so that every slot loses two running. The
+    // pcs_last of a blank frame frees nothing, so the second lost frame of
+    // each slot must still expire at its claim and give its own blank frame.
+    first = admitted_count;
+    decoder_actions = '{ACTION_LOSE, ACTION_LOSE, ACTION_LOSE, ACTION_LOSE,
+                        ACTION_LOSE, ACTION_LOSE, ACTION_LOSE, ACTION_LOSE};
+    send_beats(12 * FRAME_BEATS, CADENCE_EVERY3);
+    drain(6000);
+    read_all_registers();
+    for (int number = first; number < first + 12; number++) begin
+      require_claim_state(number, (number < first + 8) ? CLAIM_NOT_STARTED : 0, "eight frames lost in a row");
+    end
+    require_counts(0, 0, 3, 0, 0, 16);
     $display("expiry: %0d frames expired, %0d of them unstarted, %0d closed partway; %0d blank frames overtaken",
              total_expired, total_blank, total_closed, blanks_overtaken);
   endtask
