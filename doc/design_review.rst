@@ -10,7 +10,10 @@ ordinary operation, limits, errors and mode changes, and budgets. Each
 finding below was shown with a failing case. The table gives the fix that
 the specification now carries, or the reason for none, and the test or run
 that covers it. R18 was found later, in the bench runs of the trial
-netlist, and is given in the same form.
+netlist, and is given in the same form. R19 to R22 came from a second
+reading of the plan against the requirements, after both databases had
+been signed off. R19 and R21 held for the plan but not for the design,
+which already did what their fixes ask. Each now has a directed test.
 
 2. Findings
 ===========
@@ -97,4 +100,29 @@ R18   serious   The plan sizes the block by LANES   LANES is 2. A third lane add
                 queue under overrun, and a
                 throttle to two points a cycle
                 makes the third lane idle.
+R19   serious   One slip since reset leaves the     The command toggles are cleared by    Bench runs core_reset and
+                AXI toggle and the core's copy at   the core reset, as the core's copy    axi_reset: odd and even numbers
+                1. A reset of either domain alone   is, so neither reset alone makes      of slips, clears and STATUS
+                clears one of the two, and the      them differ.                          writes before each reset
+                core takes a false slip that moves                                        alone.
+                every later frame boundary.
+R20   serious   The decoder loses frame 0 and       Every admitted frame claims the next  Bench run expiry (a frame lost
+                returns frames 1 to 3. Slot 0 is    slot. A frame that has not ended at   for good, four lost in a row, a
+                never released, frame 4 and every   the claim expires: it is counted,     frame stopped partway, a frame
+                later frame are dropped until a     its remaining PCS beats carry labels  held at the PCS port across
+                core reset.                         0, a decoded frame stopped partway    the claim), model tests.
+                                                    is closed and padded, and its last
+                                                    beat frees nothing. One lost frame
+                                                    costs one frame.
+R21   serious   With handshake registers released   Port handshake registers are reset    Bench run reset_ports (every
+                from the first reset stage, a       by the pin and both stages, so they   input valid held across each
+                write waiting at ``aresetn``'s      open at the same edge as the logic    reset alone and its release),
+                release is accepted while the       behind them. The RTL asserts that no  assertions in the top module.
+                register logic is still in reset,   port completes a transfer while its
+                and its response never comes.       domain's internal reset is high.
+R22   minor     ``aclk`` reaches its pin 20 ps      The integration notes limit the skew  Base and ECO sign-off timing
+                after ``clk``. A short ``clk`` to   between the pins to 30 ps, and the    with the added uncertainty
+                ``aclk`` path signed off with 0 ps  constraints add it to the setup and   (runs 06 and 07).
+                of hold slack fails in the chip.    hold uncertainty of every path
+                                                    between the two clocks.
 ====  ========  ==================================  ====================================  ==============================

@@ -158,4 +158,8 @@ configuration write during an AXI reset                 not accepted (ready low)
 core reset during an AXI write to ``COMMAND``           the write is held and acts after the reset
 AXI reset during a held core access                     the access is abandoned; no response
 transfer on the edge at which a reset is first sampled  discarded (inputs), not repeated (outputs)
+``pcs_last`` taken at the edge at which a new frame     the frame expires (Genesee-SDM specification,
+claims its slot                                         section 9.4)
+decoded beat taken at the claim edge, while the         starts a new decoded frame
+expired frame's decoded frame is in progress
 ======================================================  ==============================================

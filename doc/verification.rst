@@ -19,10 +19,21 @@ what the sign-off command does not.
 2. Testbench runs
 =================
 
-The ten runs of the bench are described in the testbench README. All of
-them pass on the RTL, on the synthesized netlist and on the final netlists
-of both databases, from three random starts and from all ones (sign-off
-runs 04 and 05). The workload run prints ``frame_ns`` at 319.9999 ns.
+The twelve runs of the bench are described in the testbench README. All
+of them pass on the RTL, on the synthesized netlist and on the final
+netlists of both databases, from three random starts and from all ones
+(sign-off runs 06 and 07). The workload run prints ``frame_ns`` at
+319.9999 ns.
+
+The ``expiry`` and ``reset_ports`` runs were added for the slot claim and
+expiry rule and for ports held across each reset. On the RTL from
+before the rule, the ``expiry`` run failed at edge 1658, where the blank
+frame of the first lost frame was due, and then stalled until its watchdog
+because no later frame was admitted. The first RTL with the rule failed
+it too, at edge 4377, where a decoded frame that arrived after a claim went
+ahead of the blank frame that the claim had queued. Both now pass. The
+top module also asserts that no port completes a transfer while its
+domain's internal reset is high, in every run.
 
 3. Own scripts
 ==============
@@ -61,6 +72,10 @@ five cycles, measured two).
 The items below were not run or not reached:
 
 * counter saturation at 0xFFFF (65,535 events are too long for a run);
+* ``pcs_ready`` held low for ``4T`` cycles or more, after which the
+  specification leaves the labels open;
+* the point at which an expired frame's labels turn to 0, which the ports
+  cannot bound, so the bench accepts any even point;
 * a beat lost behind 127 erased beats, whose outcome the specification
   leaves open until a core reset;
 * three mutants that the bench does not catch, argued in the testbench

@@ -5,7 +5,9 @@ Genesee-SDM runs
 Each run that decided something is listed below, with the stage it
 reached and its figures at the slow corner. WNS and TNS are setup figures
 at the base period of 869.565 ps, hold is the worst of SS and FF, and area
-is the core area. A record of each run stands beside this table.
+is the core area. A record of each run stands beside this table. Runs 04
+and 05 are the databases before the slot expiry rule, and runs 06 and 07
+the current ones.
 
 ===  ========================  ==========  ========  =====  ========  ========  =====  ========  ====================
 Run  What                      Stage       WNS, ps   TNS    Hold, ps  Overflow  DRC    Area um2  Verdict
@@ -16,5 +18,8 @@ Run  What                      Stage       WNS, ps   TNS    Hold, ps  Overflow  
                                            +66.4            +7.8                                 only
 04   outline at 56%            GDS         +62.8     0      +9.4      0         0      22,042    SIGNOFF PASS
 05   ECO to 1.2 GHz, round 1   GDS         +26.5 at  0      +10.0     0         0      22,042    SIGNOFF PASS
+                                           833.3
+06   slot expiry, pin skew     GDS         +62.8     0      +9.6      0         0      22,042    SIGNOFF PASS
+07   ECO round 1 on run 06     GDS         +26.6 at  0      +9.6      0         0      22,042    SIGNOFF PASS
                                            833.3
 ===  ========================  ==========  ========  =====  ========  ========  =====  ========  ====================
