@@ -65,7 +65,7 @@ $(ECO_BUILD)/7_eco.gds: $(ECO_BUILD)/7_eco.odb flow/stream_gds.py
 
 # Both netlists carry the same scan chains and register names, so they are
 # compared register by register with every input free, macros at their pins.
-ECO_EQUIV_DIR := $(realpath $(dir $(ECO_BUILD)))/$(notdir $(ECO_BUILD))/equiv
+ECO_EQUIV_DIR  = $(realpath $(dir $(ECO_BUILD)))/$(notdir $(ECO_BUILD))/equiv
 
 define eco_equiv_job
 input_paths: ['in/start.v', 'in/eco.v']

@@ -45,8 +45,10 @@ endef
 # ============================================================================
 
 # The checker refuses paths through links and inputs in its own folder, so
-# it runs in the real build folder with its inputs one level below.
-EQUIV_DIR     := $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equiv
+# it runs in the real build folder with its inputs one level below. The
+# path is taken when a recipe runs, because a clean checkout has no build
+# folder yet when make reads this file.
+EQUIV_DIR      = $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equiv
 comma         := ,
 space         := $(subst x,,x x)
 EQUIV_LIBERTY  = $(subst $(space),$(comma)$(space),$(strip \
