@@ -23,26 +23,17 @@ endef
 # ============================================================================
 
 # The round works on a copy of the base database, which stays the frozen
-# reference for the equivalence check and sign-off. Its parasitics are
-# sign-off's own where a whole run has extracted this same layout, else the
-# layout tool extracts them.
-BASE_PARASITICS := build/signoff/sdm/parasitics
+# reference for the equivalence check and sign-off. It always starts from
+# sign-off's own extraction of that database, made by the Makefile.
+ECO_EXTRACT := $(ECO_BUILD)/extract
 
-$(ECO_BUILD)/start.odb: $(BUILD)/6_final.odb
+$(ECO_BUILD)/start.odb: $(BUILD)/6_final.odb $(BASE_EXTRACT)/parasitics/SS.spef $(BASE_EXTRACT)/parasitics/FF.spef
 	@rm -rf $(ECO_BUILD) && mkdir -p $(ECO_BUILD)/parasitics
 	cp $(BUILD)/6_final.def $(ECO_BUILD)/start.def
 	cp $(BUILD)/6_final.v $(ECO_BUILD)/start.v
 	cp $(BUILD)/synth/synth.v $(ECO_BUILD)/synth.v
+	cp $(BASE_EXTRACT)/parasitics/SS.spef $(BASE_EXTRACT)/parasitics/FF.spef $(ECO_BUILD)/parasitics/
 	cp $(BUILD)/6_final.odb $(ECO_BUILD)/start.odb
-	@if [ $(BASE_PARASITICS)/SS.spef -nt $(BUILD)/6_final.def ] && [ $(BASE_PARASITICS)/FF.spef -nt $(BUILD)/6_final.def ]; then \
-	  echo "start parasitics from sign-off"; cp $(BASE_PARASITICS)/SS.spef $(BASE_PARASITICS)/FF.spef $(ECO_BUILD)/parasitics/; \
-	else \
-	  echo "start parasitics from the layout tool"; \
-	  SDM_STAGE_DIR=$(ECO_BUILD) SDM_LAYOUT_HOOK=$(LAYOUT_HOOK) SDM_ECO_DB=$(ECO_BUILD)/start.odb \
-	  SDM_ECO_SPEF=$(ECO_BUILD)/parasitics/SS.spef $(LAYOUT_TOOL) -exit -no_splash -threads $(ECO_THREADS) eco/extract.tcl \
-	    > $(ECO_BUILD)/parasitics/extract.log 2>&1 || { rm -f $@; tail -40 $(ECO_BUILD)/parasitics/extract.log; exit 1; }; \
-	  cp $(ECO_BUILD)/parasitics/SS.spef $(ECO_BUILD)/parasitics/FF.spef; \
-	fi
 
 # ============================================================================
 # Round 1
@@ -123,18 +114,23 @@ eco-record: $(ECO_BUILD)/round1.rpt
 # ============================================================================
 
 # One whole run at a time, as for the base. The project's own netlist and
-# clock checks run on the ECO database after it, all of them even where
-# one fails.
-ECO_SIGNOFF_SPEF := build/signoff/sdm_eco/parasitics/SS.spef
+# clock checks run on the ECO database after it.
+.PHONY: eco-scan-shift eco-four-state
 
 eco-signoff: $(ECO_BUILD)/7_eco.gds $(SDM_MACRO_LIBS)
-	@status=0; signoff run signoff/sdm_eco.toml || status=1; \
-	  $(MAKE) --no-print-directory --keep-going eco-signoff-scripts || status=1; exit $$status
+	signoff run signoff/sdm_eco.toml
 
-eco-signoff-scripts: eco-clock-check
-	$(MAKE) --no-print-directory --keep-going scan-shift four-state NETLIST=$(ECO_BUILD)/7_eco.v CHECK_DIR=$(ECO_BUILD)/checks
+eco-signoff-scripts: eco-clock-check eco-scan-shift eco-four-state
 
-eco-clock-check: $(ECO_BUILD)/7_eco.odb
-	python3 scripts/check_clock.py --layout $(ECO_BUILD)/7_eco.def \
-	  $(if $(shell test $(ECO_SIGNOFF_SPEF) -nt $(ECO_BUILD)/7_eco.def 2> /dev/null && echo fresh),--spef $(ECO_SIGNOFF_SPEF)) \
+eco-scan-shift eco-four-state: NETLIST = $(ECO_BUILD)/7_eco.v
+eco-scan-shift eco-four-state: CHECK_DIR = $(ECO_BUILD)/checks
+
+eco-scan-shift: $(ECO_BUILD)/7_eco.odb
+	$(SCAN_SHIFT) --out $(CHECK_DIR)/scan_shift
+
+eco-four-state: $(ECO_BUILD)/7_eco.odb
+	$(FOUR_STATE) --out $(CHECK_DIR)/four_state
+
+eco-clock-check: $(ECO_BUILD)/7_eco.odb $(ECO_EXTRACT)/parasitics/SS.spef
+	python3 scripts/check_clock.py --layout $(ECO_BUILD)/7_eco.def --spef $(ECO_EXTRACT)/parasitics/SS.spef \
 	  --out $(ECO_BUILD)/clock --period $(ECO_PERIOD) --bound clk=41.6 --bound aclk=83.3

@@ -11,14 +11,14 @@ EQUIV_TOOL  := eqcheck
 # Synthesis
 # ============================================================================
 
-# $(call run_synth,FOLDER,PARAMETERS,CLOCK_PERIOD)
+# $(call run_synth,FOLDER,CLOCK_PERIOD)
 # The RTL is copied first, so that the equivalence reference is built from
 # exactly the text that was synthesized.
 define run_synth
 	@rm -rf $(1)/rtl && mkdir -p $(1)
 	@cp --parents $(RTL_FILES) $(1)/
-	@echo "synthesis of sdm ($(2)$(if $(3), at $(3) ps)) in $(1)"
-	@SYNTH_OUT=$(1) SYNTH_TOP=sdm SYNTH_PARAMS="$(2)" SYNTH_THREADS=$(THREADS) $(if $(3),SYNTH_CLK_PERIOD=$(3)) \
+	@echo "synthesis of sdm$(if $(2), at $(2) ps) in $(1)"
+	@SYNTH_OUT=$(1) SYNTH_TOP=sdm SYNTH_THREADS=$(THREADS) $(if $(2),SYNTH_CLK_PERIOD=$(2)) \
 	SYNTH_CELL_LIBS="$(SDM_SLOW_LIBS)" SYNTH_MACRO_LIBS="$(SDM_MACRO_LIBS)" \
 	SYNTH_DONT_USE="$(SDM_DONT_USE)" SYNTH_RTL="$(addprefix $(1)/,$(RTL_FILES))" SYNTH_SDC=$(SDC_FUNC) \
 	  $(SYNTH_TOOL) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
@@ -59,7 +59,7 @@ define run_equiv
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	@cp $(SDM_MACRO_LIBS) $(EQUIV_DIR)/in/
 	@cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
-	@$(SYNTH_TOOL) ref --top sdm -G LANES=$(LANES) $(foreach lib,$(SDM_SLOW_LIBS) $(SDM_MACRO_LIBS),--lib $(lib)) \
+	@$(SYNTH_TOOL) ref --top sdm $(foreach lib,$(SDM_SLOW_LIBS) $(SDM_MACRO_LIBS),--lib $(lib)) \
 	  --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v \
 	  $(addprefix $(BUILD)/synth/,$(RTL_FILES)) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	@python3 scripts/remove_output_port.py scan_out $(BUILD)/3_place.v $(EQUIV_DIR)/in/net.v

@@ -4,7 +4,6 @@
 
 set out_dir   $::env(SYNTH_OUT)
 set top       $::env(SYNTH_TOP)
-set params    $::env(SYNTH_PARAMS)
 file mkdir $out_dir
 
 set_thread_count $::env(SYNTH_THREADS)
@@ -15,11 +14,7 @@ read_liberty $::env(SYNTH_MACRO_LIBS)
 set_dont_use $::env(SYNTH_DONT_USE)
 
 # Sources
-set rtl_options {}
-foreach param $params {
-  lappend rtl_options -parameter $param
-}
-read_rtl -top $top {*}$rtl_options $::env(SYNTH_RTL)
+read_rtl -top $top $::env(SYNTH_RTL)
 
 # Every source register keeps its own flip-flop, in its own polarity, so that
 # sign-off's register matching follows the netlist.
