@@ -10,8 +10,8 @@ THREADS := 8
 BUILD   := build/sdm
 SCRATCH := build/unit_flow
 
-# The lane count follows the RTL's default, and picks the outline.
-LANES   ?= $(shell sed -n 's/^ *parameter int LANES *= *\([0-9]*\).*/\1/p' rtl/sdm.sv)
+# Sign-off's extraction of the routed base
+BASE_EXTRACT := $(BUILD)/extract
 
 # ============================================================================
 # Kit views
@@ -57,9 +57,9 @@ include tools/eco.mk
 
 
 .PHONY: test-vt-share
-.PHONY: all ci libs synth synth-lanes3 synth-eco-clock floorplan place cts route final gds equiv early \
+.PHONY: all ci libs synth synth-eco-clock floorplan place cts route final gds equiv early \
         check-floorplan test-floorplan-check vt-share timing picture clock-check signoff signoff-scripts \
-        lock-design design-files sim clean FORCE
+        lock-design design-files sim clean FORCE signoff-base
 
 all: gds
 
@@ -96,15 +96,10 @@ $(BUILD)/lib/%.lib: $(KIT_LIBS)/%.lib scripts/strip_liberty_power.py
 synth: $(BUILD)/synth/synth.v vt-share
 
 $(BUILD)/synth.key: design.json $(RTL_FILES) tools/synth.tcl tools/flow.mk $(SDC_FILES) $(SDM_MACRO_LIBS) FORCE
-	$(call update_key,LANES=$(LANES) $(SDM_DONT_USE) $(SDM_SLOW_LIBS))
+	$(call update_key,$(SDM_DONT_USE) $(SDM_SLOW_LIBS))
 
 $(BUILD)/synth/synth.v: $(BUILD)/synth.key
-	$(call run_synth,$(BUILD)/synth,LANES=$(LANES))
-
-synth-lanes3: $(SCRATCH)/lanes3/synth.v
-
-$(SCRATCH)/lanes3/synth.v: $(BUILD)/synth.key
-	$(call run_synth,$(SCRATCH)/lanes3,LANES=3)
+	$(call run_synth,$(BUILD)/synth)
 
 vt-share: $(BUILD)/synth/synth.v
 	python3 scripts/check_vt_share.py --max-percent 35 $<
@@ -121,7 +116,7 @@ synth-eco-clock: $(SCRATCH)/eco_clock/synth.v
 	python3 scripts/check_vt_share.py --max-percent 35 $<
 
 $(SCRATCH)/eco_clock/synth.v: $(BUILD)/synth.key
-	$(call run_synth,$(SCRATCH)/eco_clock,LANES=$(LANES),833.333)
+	$(call run_synth,$(SCRATCH)/eco_clock,833.333)
 
 # ============================================================================
 # Floorplan and placement
@@ -134,7 +129,7 @@ $(BUILD)/2_floorplan.key: $(BUILD)/synth/synth.v flow/floorplan.tcl flow/macros.
 	$(call update_key,$(SDM_DONT_USE))
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.key
-	$(call run_layout,flow/floorplan.tcl,$(BUILD)/2_floorplan.log,SDM_NETLIST=$(BUILD)/synth/synth.v SDM_LANES=$(LANES))
+	$(call run_layout,flow/floorplan.tcl,$(BUILD)/2_floorplan.log,SDM_NETLIST=$(BUILD)/synth/synth.v)
 
 place: $(BUILD)/3_place.odb
 
@@ -223,12 +218,12 @@ timing: $(BUILD)/$(STAGE).odb
 # ============================================================================
 
 check-floorplan: $(BUILD)/3_place.odb
-	python3 scripts/check_floorplan.py --def $(BUILD)/3_place.def --settings flow/settings.tcl --lanes $(LANES) \
+	python3 scripts/check_floorplan.py --def $(BUILD)/3_place.def --settings flow/settings.tcl \
 	  --lef $(SDM_TECH_LEF) $(SDM_CELL_LEFS) $(SDM_MACRO_LEFS)
 
 # The check must fail on a layout that breaks the floorplan rules.
 test-floorplan-check:
-	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings flow/settings.tcl --lanes 2 \
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings flow/settings.tcl \
 	    --lef $(SDM_TECH_LEF) $(SDM_CELL_LEFS) $(SDM_MACRO_LEFS) > $(BUILD)/floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan.py passed a bad floorplan"; exit 1; \
 	fi
@@ -247,34 +242,47 @@ lock-design:
 equiv: $(BUILD)/3_place.odb
 	$(run_equiv)
 
-# Port registers of the built tree against the 1.2 GHz bounds, at SS and FF.
-# The routed layout is measured with sign-off's own parasitics where a whole
-# run has extracted this same layout, else with an estimate.
-SIGNOFF_SPEF := build/signoff/sdm/parasitics/SS.spef
-CLOCK_SPEF    = $(shell test $(SIGNOFF_SPEF) -nt $(BUILD)/6_final.def 2> /dev/null && echo $(SIGNOFF_SPEF))
-
-clock-check: $(BUILD)/6_final.odb
-	python3 scripts/check_clock.py --layout $(BUILD)/6_final.def $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF)) \
+# Port registers of the built tree against the 1.2 GHz bounds, at SS and FF,
+# with sign-off's extraction of the routed layout
+clock-check: $(BUILD)/6_final.odb $(BASE_EXTRACT)/parasitics/SS.spef
+	python3 scripts/check_clock.py --layout $(BUILD)/6_final.def --spef $(BASE_EXTRACT)/parasitics/SS.spef \
 	  --out $(BUILD)/clock --period 833.333 --bound clk=41.6 --bound aclk=83.3
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
-# One whole run at a time: it takes about 20 minutes and 5 GB. The
-# project's own netlist checks run on the final netlist after it, all of
-# them even where one fails, and the target fails if any part fails.
+# Sign-off's own extraction of each routed database. The ECO round, the
+# clock checks and the hand-off views all start from it.
+$(BASE_EXTRACT)/parasitics/SS.spef $(BASE_EXTRACT)/parasitics/FF.spef &: $(BUILD)/6_final.odb $(SDM_MACRO_LIBS)
+	signoff run signoff/sdm.toml --only parasitics --out $(BASE_EXTRACT) > $(BUILD)/extract.log 2>&1 || \
+	  { cat $(BUILD)/extract.log; exit 1; }
+	@tail -2 $(BUILD)/extract.log
+
+$(ECO_EXTRACT)/parasitics/SS.spef $(ECO_EXTRACT)/parasitics/FF.spef &: $(ECO_BUILD)/7_eco.odb $(SDM_MACRO_LIBS)
+	signoff run signoff/sdm_eco.toml --only parasitics --out $(ECO_EXTRACT) > $(ECO_BUILD)/extract.log 2>&1 || \
+	  { cat $(ECO_BUILD)/extract.log; exit 1; }
+	@tail -2 $(ECO_BUILD)/extract.log
+
+# The base, its own netlist checks, the ECO round on it, and the ECO's
+# sign-off and checks, in this order. One whole run goes at a time, about
+# 20 minutes and 5 GB each. Every part runs even where an earlier one
+# failed, and the target then fails. No recipe calls make, so make -n only
+# prints the commands.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+MAKEFLAGS += --keep-going
+endif
+.NOTPARALLEL: signoff
+
 NETLIST   := $(BUILD)/6_final.v
 CHECK_DIR := $(BUILD)/checks
 
-# The base first, then the ECO round on it and the ECO's own sign-off, which
-# starts from the base's sign-off parasitics.
-signoff: $(BUILD)/6_final.gds $(SDM_MACRO_LIBS)
-	@status=0; signoff run signoff/sdm.toml || status=1; \
-	  $(MAKE) --no-print-directory --keep-going signoff-scripts || status=1; \
-	  $(MAKE) --no-print-directory eco eco-signoff || status=1; exit $$status
+signoff: signoff-base signoff-scripts eco eco-signoff eco-signoff-scripts
 
-signoff-scripts: $(BUILD)/6_final.odb clock-check scan-shift test-scan-shift four-state test-four-state
+signoff-base: $(BUILD)/6_final.gds $(SDM_MACRO_LIBS)
+	signoff run signoff/sdm.toml
+
+signoff-scripts: clock-check scan-shift test-scan-shift four-state test-four-state
 
 # ============================================================================
 # Simulation

@@ -12,9 +12,8 @@ read_constraints $::env(SDM_SDC)
 # Core and rows
 # ============================================================================
 
-set lanes       $::env(SDM_LANES)
-set core_width  [expr {[set core_sites_$lanes] * $site_width}]
-set core_height [expr {[set core_rows_$lanes] * $row_height}]
+set core_width  [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 

@@ -6,20 +6,16 @@
 # Floorplan
 # ============================================================================
 
-# The outline of each lane count is derived in the floorplan document from
-# the placed scan netlist, plus the allowance for the tree, hold and repair
-# cells.
+# The outline is derived in the floorplan document from the placed scan
+# netlist, plus the allowance for the tree, hold and repair cells.
 set site_width            0.054
 set row_height            0.270
 set core_margin           2.160
 set core_aspect           1.5
 set target_utilization    0.56
-set core_sites_2          3367
-set core_rows_2           449
-set routing_allowance_2   0.06
-set core_sites_3          3608
-set core_rows_3           481
-set routing_allowance_3   0.06
+set core_sites            3367
+set core_rows             449
+set routing_allowance     0.06
 
 # ============================================================================
 # Macros

@@ -433,15 +433,12 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--lanes", type=int, required=True, help="lane count, which picks the outline")
     arguments = parser.parse_args()
     try:
         settings = read_settings(arguments.settings)
         for key in ("core_sites", "core_rows", "routing_allowance"):
-            lane_key = "%s_%d" % (key, arguments.lanes)
-            if lane_key not in settings:
-                raise Failure("%s has no %s" % (arguments.settings, lane_key))
-            settings[key] = settings[lane_key]
+            if key not in settings:
+                raise Failure("%s has no %s" % (arguments.settings, key))
         lef = read_lef(arguments.lef)
         design = read_def(arguments.def_file)
     except (OSError, Failure) as error:
