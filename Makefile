@@ -63,7 +63,7 @@ include tools/eco.mk
 
 all: gds
 
-ci: place check-floorplan test-floorplan-check vt-share test-vt-share early equiv
+ci: place check-floorplan test-floorplan-check vt-share test-vt-share early equiv test-pin-order
 
 # ============================================================================
 # Stage keys
@@ -269,10 +269,10 @@ $(ECO_EXTRACT)/parasitics/SS.spef $(ECO_EXTRACT)/parasitics/FF.spef &: $(ECO_BUI
 # 20 minutes and 5 GB each. Every part runs even where an earlier one
 # failed, and the target then fails. No recipe calls make, so make -n only
 # prints the commands.
-ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifneq ($(filter signoff release,$(MAKECMDGOALS)),)
 MAKEFLAGS += --keep-going
 endif
-.NOTPARALLEL: signoff
+.NOTPARALLEL: signoff release
 
 NETLIST   := $(BUILD)/6_final.v
 CHECK_DIR := $(BUILD)/checks
@@ -324,17 +324,82 @@ function:
 # Hand-off
 # ============================================================================
 
-.PHONY: pin-order views
+.PHONY: pin-order pin-order-check test-pin-order views release
 
-# Pin order of every side, for the equalizer, decoder and PCS owners
-pin-order: $(BUILD)/6_final.odb
-	python3 scripts/pin_order.py --def $(BUILD)/6_final.def --out $(BUILD)/pin_order.csv
+# Both sign-offs with their checks, then the views of both databases and
+# the pin order checked against the committed document
+release: signoff views pin-order-check
 
-# Abstract, netlist, constraints, and parasitics and a timing view for each
-# corner, each corner in a session of its own
-views: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
-	$(call run_layout,flow/views.tcl,$(BUILD)/views.log,SDM_CORNERS=slow)
-	$(call run_layout,flow/views.tcl,$(BUILD)/views_slow.log,SDM_CORNERS=slow SDM_VIEW_CORNER=slow)
-	$(call run_layout,flow/views.tcl,$(BUILD)/views_fast.log,SDM_CORNERS=fast SDM_VIEW_CORNER=fast)
-	cp $(BUILD)/6_final.gds $(BUILD)/views/sdm.gds
-	ls $(BUILD)/views
+VIEWS := build/views
+
+# ============================================================================
+# Pin order
+# ============================================================================
+
+# The pins are frozen, so the order is written from both routed databases
+# and the script fails where their pins differ.
+PIN_ORDER := build/pin_order.rst
+
+pin-order: $(PIN_ORDER)
+
+$(PIN_ORDER): $(BUILD)/6_final.odb $(ECO_BUILD)/7_eco.odb scripts/pin_order.py
+	python3 scripts/pin_order.py --def $(BUILD)/6_final.def --def $(ECO_BUILD)/7_eco.def --out $@
+
+pin-order-check: $(PIN_ORDER)
+	@diff -u doc/pin_order.rst $(PIN_ORDER) > $(PIN_ORDER).diff || \
+	  { head -40 $(PIN_ORDER).diff; echo "FAIL pin order: doc/pin_order.rst differs from $(PIN_ORDER)"; exit 1; }
+	@echo "PASS pin order: doc/pin_order.rst equals $(PIN_ORDER)"
+
+# The script must fail on two DEFs that differ in one pin, and pass on one
+# DEF given twice.
+test-pin-order:
+	@mkdir -p $(VIEWS)/logs
+	@python3 scripts/pin_order.py --def tests/cases/pin_order_base.def --def tests/cases/pin_order_base.def \
+	  --out $(VIEWS)/logs/pin_order_same.rst
+	@if python3 scripts/pin_order.py --def tests/cases/pin_order_base.def --def tests/cases/pin_order_moved.def \
+	    --out $(VIEWS)/logs/pin_order_moved.rst > $(VIEWS)/logs/pin_order_moved.log 2>&1; then \
+	  echo "pin_order.py passed two DEFs whose pins differ"; exit 1; \
+	fi
+	@grep -q "^FAIL pin order: pin pcs_valid, port 0: position " $(VIEWS)/logs/pin_order_moved.log || \
+	  { cat $(VIEWS)/logs/pin_order_moved.log; echo "pin_order.py did not name the moved pin"; exit 1; }
+	@echo "pin_order.py fails on DEFs whose pins differ, as it must:"
+	@cat $(VIEWS)/logs/pin_order_moved.log
+
+# ============================================================================
+# Views
+# ============================================================================
+
+# Each database gets its GDS, netlist and abstract, the SDC of both modes
+# as the layout tool writes them with the database's period, sign-off's
+# parasitics at SS and FF, and a timing view of each corner. Every corner
+# is timed in a session of its own, because with both loaded the fast view
+# takes the slow clock-to-output.
+views: $(VIEWS)/sdm/MANIFEST $(VIEWS)/sdm_eco/MANIFEST
+
+# $(call write_views,LAYOUT,STAGE_DIR,STAGE,FOLDER,PARASITICS,TITLE,VARIABLES)
+define write_views
+	@rm -rf $(4) && mkdir -p $(4) $(VIEWS)/logs
+	$(call $(1),flow/views.tcl,$(VIEWS)/logs/$(notdir $(4))_func.log,\
+	  SDM_VIEW_STAGE=$(3) SDM_VIEW_DIR=$(4) SDM_VIEW_PARASITICS=$(5) $(7))
+	$(call $(1),flow/views.tcl,$(VIEWS)/logs/$(notdir $(4))_shift.log,\
+	  SDM_VIEW_STAGE=$(3) SDM_VIEW_DIR=$(4) SDM_VIEW_PARASITICS=$(5) SDM_SDC=$(SDC_SHIFT) $(7))
+	$(call $(1),flow/views.tcl,$(VIEWS)/logs/$(notdir $(4))_ss.log,\
+	  SDM_VIEW_STAGE=$(3) SDM_VIEW_DIR=$(4) SDM_VIEW_PARASITICS=$(5) SDM_VIEW_LIBERTY=1 SDM_CORNERS=slow $(7))
+	$(call $(1),flow/views.tcl,$(VIEWS)/logs/$(notdir $(4))_ff.log,\
+	  SDM_VIEW_STAGE=$(3) SDM_VIEW_DIR=$(4) SDM_VIEW_PARASITICS=$(5) SDM_VIEW_LIBERTY=1 SDM_CORNERS=fast $(7))
+	cp $(2)/$(3).gds $(4)/sdm.gds
+	cp $(2)/$(3).v $(4)/sdm.v
+	cp $(5)/SS.spef $(4)/sdm_SS.spef
+	cp $(5)/FF.spef $(4)/sdm_FF.spef
+	@cd $(4) && { echo "# $(6)"; echo "# from $(2)/$(3).* and $(5)"; sha256sum sdm*; } > MANIFEST.new
+	@mv $(4)/MANIFEST.new $(4)/MANIFEST && ls -l $(4)
+endef
+
+$(VIEWS)/sdm/MANIFEST: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BASE_EXTRACT)/parasitics/SS.spef \
+                       $(BASE_EXTRACT)/parasitics/FF.spef flow/views.tcl $(FLOW_TCL) $(SDC_FILES)
+	$(call write_views,run_layout,$(BUILD),6_final,$(@D),$(BASE_EXTRACT)/parasitics,sdm at 1.15 GHz,)
+
+$(VIEWS)/sdm_eco/MANIFEST: $(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/7_eco.gds $(ECO_EXTRACT)/parasitics/SS.spef \
+                           $(ECO_EXTRACT)/parasitics/FF.spef flow/views.tcl $(FLOW_TCL) $(SDC_FILES)
+	$(call write_views,eco_layout,$(ECO_BUILD),7_eco,$(@D),$(ECO_EXTRACT)/parasitics,sdm at 1.2 GHz after the ECO,\
+	  SDM_CLK_PERIOD=$(ECO_PERIOD))
