@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# sim.mk: simulator command lines of the netlist checks
+# sim.mk: simulator command lines of the bench and netlist checks
 # ----------------------------------------------------------------------------
 
 SIM_TOOL    ?= poppy
@@ -20,7 +20,7 @@ GATE_SIM := $(SIM_TOOL) sim -f {files} --top {top} -nospecify --timescale 1ns/1p
 SCAN_SHIFT = python3 scripts/scan_shift.py --netlist $(NETLIST) --models $(GATE_MODELS) --simulate '$(GATE_SIM)'
 FOUR_STATE = python3 scripts/four_state.py --netlist $(NETLIST) --models $(GATE_MODELS) --simulate '$(GATE_SIM)'
 
-.PHONY: scan-shift test-scan-shift four-state test-four-state
+.PHONY: scan-shift test-scan-shift four-state test-four-state random-start
 
 # $(call expect_failure,COMMAND,LOG,PATTERN)
 define expect_failure
@@ -50,3 +50,36 @@ four-state:
 
 test-four-state:
 	$(call expect_failure,$(FOUR_STATE) --out $(CHECK_DIR)/four_state_cut --edits tests/cases/four_state_cut.edit,$(CHECK_DIR)/four_state_cut.log,^FAIL four-state: .*pcs_valid)
+
+# ============================================================================
+# Random start
+# ============================================================================
+
+# Every register of sdm starts from values that the simulator draws for each
+# seed, and the design's assertions are judged from the first edge, so one
+# that relies on a reset it has not yet seen fails here.
+RANDOM_START_SEEDS ?= 1 2 3
+RANDOM_START_RUNS  ?= workload core_reset
+RANDOM_START_DIR   ?= $(BUILD)/random_start
+RANDOM_START_SIM    = $(SIM_TOOL) sim $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) \
+                        --threads $(SIM_THREADS) --seed 1 --two-state-module sdm
+
+random-start:
+	@mkdir -p $(RANDOM_START_DIR)
+	@status=0; runs=0; \
+	for seed in $(RANDOM_START_SEEDS); do \
+	  for run in $(RANDOM_START_RUNS); do \
+	    runs=$$((runs + 1)); \
+	    log=$(RANDOM_START_DIR)/$$run.seed$$seed.log; \
+	    if $(RANDOM_START_SIM) --two-state=random:$$seed +test=$$run > $$log 2>&1 && \
+	       grep -q '^BENCH PASS' $$log && ! grep -Eq 'BENCH FAIL|assertion failed' $$log; then \
+	      echo "PASS random start $$seed: $$run"; \
+	    else \
+	      echo "FAIL random start $$seed: $$run, see $$log"; \
+	      grep -E -A1 'BENCH FAIL|assertion failed' $$log | head -6 || true; \
+	      status=1; \
+	    fi; \
+	  done; \
+	done; \
+	if [ $$runs -eq 0 ]; then echo "FAIL random start: no run or seed given"; status=1; fi; \
+	exit $$status
