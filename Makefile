@@ -63,7 +63,7 @@ include tools/eco.mk
 
 all: gds
 
-ci: place check-floorplan test-floorplan-check vt-share test-vt-share early equiv test-pin-order
+ci: place check-floorplan test-floorplan-check vt-share test-vt-share early equiv test-pin-order random-start
 
 # ============================================================================
 # Stage keys

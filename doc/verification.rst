@@ -35,6 +35,25 @@ ahead of the blank frame that the claim had queued. Both now pass. The
 top module also asserts that no port completes a transfer while its
 domain's internal reset is high, in every run.
 
+The ``overrun`` run ends by taking ``OVERRUN_COUNT`` to 0xFFFF, holding it
+there through 600 more beats and clearing it. This needs about 144,000
+cycles, because every erased beat takes the lanes for two cycles. It was
+placed in an existing run because the bench already has the twelve runs
+that sign-off allows. The run failed on RTL whose counters wrap past
+0xFFFF and on RTL whose counters stop at 0xFFFE. Its cost is listed below.
+The gate-level figures come from one gate-level check of the base's
+synthesized and final netlists, on which the extended run passed from
+three random starts and from all ones. It was not run on the ECO database.
+
+===============================================  ==========  ==========
+Measure                                          Before      After
+===============================================  ==========  ==========
+``overrun`` run, Verilator build                 0.44 s      3.1 s
+All twelve runs, Verilator build                 3.1 s       5.7 s
+``overrun`` run, one gate-level start            0.3-1.4 s   22-32 s
+Gate-level check, whole                          308 s       387 s
+===============================================  ==========  ==========
+
 3. Own scripts
 ==============
 
@@ -61,6 +80,10 @@ Script (target)                       What it holds                             
 ``scripts/eco_report.py``             an ECO round touches at most 3% of instances,   a DEF with 7.8% touched and one
 (``eco-record``)                      adds no flop, keeps SLVT under 35% and          flop added
                                       negative slack out
+``tools/sim.mk``                      the workload and ``core_reset`` runs with       the point FIFO's scale assertion
+(``random-start``)                    every register of ``sdm`` from three random     before it waited for the first
+                                      starts, with no failed assertion or             reset (seed 3)
+                                      ``BENCH FAIL``
 ====================================  ==============================================  =================================
 
 The slicer error latency is held by an assertion in the bench (at most
@@ -71,7 +94,8 @@ five cycles, measured two).
 
 The items below were not run or not reached:
 
-* counter saturation at 0xFFFF (65,535 events are too long for a run);
+* saturation of the counters other than ``OVERRUN_COUNT``, which share its
+  code;
 * ``pcs_ready`` held low for ``4T`` cycles or more, after which the
   specification leaves the labels open;
 * the point at which an expired frame's labels turn to 0, which the ports

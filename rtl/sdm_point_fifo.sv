@@ -332,6 +332,15 @@ module sdm_point_fifo #(
   // Checks
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (rst) scale_write |-> scale_valid);
+  // The check starts after the first reset, because registers can power up
+  // at any value. The flag takes its start value from its declaration, which
+  // a random start leaves alone, and synthesis removes it because only the
+  // assertion reads it. It stands in the antecedent, since disable iff reads
+  // values after the edge and would let the power-up values through.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) reset_seen <= reset_seen | rst;
+
+  assert property (@(posedge clk) disable iff (rst) reset_seen && scale_write |-> scale_valid);
 
 endmodule

@@ -2409,6 +2409,65 @@ module sdm_tb;
     while ((cycle % 2) != parity) step_clk();
   endtask
 
+  // Bursts of 300 beats one cycle apart, each followed by 300 quiet cycles in
+  // which the FIFO drains, leave at most 95 erased beats behind one entry, so
+  // no beat is lost on the way to 0xFFFF.
+  localparam int SATURATION_BURST = 300;
+
+  function automatic int erased_beats();
+    int least;
+    least = -1;
+    for (int variant = 0; variant < FIFO_VARIANTS; variant++) begin
+      if (variants_alive[variant] && (least < 0 || total_erased[variant] < least)) least = total_erased[variant];
+    end
+    return least;
+  endfunction
+
+  function automatic bit overruns_saturated();
+    for (int variant = 0; variant < FIFO_VARIANTS; variant++) begin
+      if (variants_alive[variant] && core_model[variant][REG_OVERRUNS] != 16'hFFFF) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic saturation_burst();
+    send_beats(SATURATION_BURST, CADENCE_BURST);
+    wait_edges(SATURATION_BURST);
+  endtask
+
+  // The decoder takes no LLR beat during the bursts, so that every frame
+  // after the first two is dropped and only the counters are followed. This
+  // takes about 144,000 cycles.
+  task automatic saturate_overruns();
+    int erased;
+    watchdog_edges = cycle + 160000;
+    axi_write(ADDR_COMMAND, 32'h2);
+    wait_edges(12);
+    require_register(ADDR_OVERRUNS, 0, "OVERRUN_COUNT before saturation");
+
+    // up to 0xFFFF, and two bursts beyond
+    decoder_ready_percent = 0;
+    while (!overruns_saturated()) saturation_burst();
+    require_register(ADDR_OVERRUNS, 32'hFFFF, "OVERRUN_COUNT at saturation");
+    erased = erased_beats();
+    repeat (2) saturation_burst();
+    if (erased_beats() - erased < SATURATION_BURST) fail("saturation: too few erasures past 0xFFFF");
+    require_register(ADDR_OVERRUNS, 32'hFFFF, "OVERRUN_COUNT after erasures past 0xFFFF");
+    decoder_ready_percent = 100;
+    read_all_registers();
+
+    // clear from 0xFFFF, then count again from 0
+    axi_write(ADDR_COMMAND, 32'h2);
+    wait_edges(12);
+    require_register(ADDR_OVERRUNS, 0, "OVERRUN_COUNT cleared from 0xFFFF");
+    erased = erased_beats();
+    send_beats(14, CADENCE_BURST);
+    send_beats(beats_to_frame_end(), CADENCE_EVERY3);
+    drain(4000);
+    if (erased_beats() == erased) fail("saturation: the burst after the clear erased no beat");
+    read_all_registers();
+  endtask
+
   task automatic test_overrun();
     logic [31:0] status_value;
     int id;
@@ -2509,6 +2568,8 @@ module sdm_tb;
     drain(4000);
     read_all_registers();
     if (dropped_erasures == 0) fail("overrun: the burst in the dropped frame erased no beat");
+
+    saturate_overruns();
   endtask
 
   function automatic void require_claim_state(int number, int state, string what);
