@@ -118,7 +118,7 @@ eco-record: $(ECO_BUILD)/round1.rpt
 .PHONY: eco-scan-shift eco-four-state
 
 eco-signoff: $(ECO_BUILD)/7_eco.gds $(SDM_MACRO_LIBS)
-	signoff run signoff/sdm_eco.toml
+	signoff run signoff/sdm_eco.toml $(SIGNOFF_FLAGS)
 
 eco-signoff-scripts: eco-clock-check eco-scan-shift eco-four-state
 
