@@ -280,7 +280,7 @@ CHECK_DIR := $(BUILD)/checks
 signoff: signoff-base signoff-scripts eco eco-signoff eco-signoff-scripts
 
 signoff-base: $(BUILD)/6_final.gds $(SDM_MACRO_LIBS)
-	signoff run signoff/sdm.toml
+	signoff run signoff/sdm.toml $(SIGNOFF_FLAGS)
 
 signoff-scripts: clock-check scan-shift test-scan-shift four-state test-four-state
 
@@ -326,8 +326,9 @@ function:
 
 .PHONY: pin-order pin-order-check test-pin-order views release
 
-# Both sign-offs with their checks, then the views of both databases and
-# the pin order checked against the committed document
+# Both sign-offs at the release bars with their checks, then the views of
+# both databases and the pin order checked against the committed document
+release: SIGNOFF_FLAGS = --release
 release: signoff views pin-order-check
 
 VIEWS := build/views
