@@ -6,8 +6,9 @@ Each run that decided something is listed below, with the stage it
 reached and its figures at the slow corner. WNS and TNS are setup figures
 at the base period of 869.565 ps, hold is the worst of SS and FF, and area
 is the core area. A record of each run stands beside this table. Runs 04
-and 05 are the databases before the slot expiry rule, and runs 06 and 07
-the current ones.
+and 05 are the databases before the slot expiry rule. Runs 06 and 07 are
+the current ones, and run 08 rebuilt both from a clean clone with the same
+result.
 
 ===  ========================  ==========  ========  =====  ========  ========  =====  ========  ====================
 Run  What                      Stage       WNS, ps   TNS    Hold, ps  Overflow  DRC    Area um2  Verdict
@@ -21,5 +22,8 @@ Run  What                      Stage       WNS, ps   TNS    Hold, ps  Overflow  
                                            833.3
 06   slot expiry, pin skew     GDS         +62.8     0      +9.6      0         0      22,042    SIGNOFF PASS
 07   ECO round 1 on run 06     GDS         +26.6 at  0      +9.6      0         0      22,042    SIGNOFF PASS
+                                           833.3
+08   clean rebuild, both       GDS         +62.8,    0      +9.6      0         0      22,042    SIGNOFF PASS,
+     databases                             +26.6 at                                              both
                                            833.3
 ===  ========================  ==========  ========  =====  ========  ========  =====  ========  ====================
