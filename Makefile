@@ -63,7 +63,8 @@ include tools/eco.mk
 
 all: gds
 
-ci: place check-floorplan test-floorplan-check vt-share test-vt-share early equiv test-pin-order random-start
+ci: place check-floorplan test-floorplan-check vt-share test-vt-share early equiv test-pin-order random-start \
+    prove-survivors test-prove-survivors bank-image test-bank-image
 
 # ============================================================================
 # Stage keys
@@ -319,6 +320,23 @@ model-test:
 
 function:
 	signoff run signoff/sdm.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# ============================================================================
+# Mutation survivors
+# ============================================================================
+
+PROOF_DIR := $(BUILD)/proofs
+
+.PHONY: prove-survivors test-prove-survivors
+
+prove-survivors:
+	python3 tests/proofs/prove.py --out $(PROOF_DIR)
+
+# Every proof must fail with a mutant that the bench catches
+test-prove-survivors:
+	python3 tests/proofs/prove.py --out $(PROOF_DIR) --control
+
+include tools/mutants.mk
 
 # ============================================================================
 # Hand-off
