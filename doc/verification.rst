@@ -102,10 +102,14 @@ The items below were not run or not reached:
   cannot bound, so the bench accepts any even point;
 * a beat lost behind 127 erased beats, whose outcome the specification
   leaves open until a core reset;
-* three mutants that the bench does not catch, argued in the testbench
-  README to be unobservable at the ports; for one of them (a bank write
-  enable held high) the argument is an inference, not a proof;
+* three mutants that sign-off's bench does not catch. Survivor 10 is
+  proved unobservable with one step argued by hand, survivor 93 is proved
+  only under the ring order of completions, which is not proved, and
+  survivor 105 is caught only by the bank contents bench, which reads
+  inside the design and runs outside sign-off (testbench README, section
+  4.1);
 * the DSQ128 labeling of the specification against the table of IEEE Std
-  802.3, Clause 55, of which no copy was at hand;
+  802.3, Clause 55, of which no copy was at hand. The integration notes,
+  section 8, give the check that chip integration must make;
 * the simulations of the scan and four-state checks use the kit's RVT
   models for every flavour, since the kit ships RVT Verilog only.

@@ -7,8 +7,9 @@ reached and its figures at the slow corner. WNS and TNS are setup figures
 at the base period of 869.565 ps, hold is the worst of SS and FF, and area
 is the core area. A record of each run stands beside this table. Runs 04
 and 05 are the databases before the slot expiry rule. Runs 06 and 07 are
-the current ones, and run 08 rebuilt both from a clean clone with the same
-result.
+the current databases. Run 08 rebuilt both from a clean clone with the
+same result, and run 09 is release 1.0, built the same way at the release
+bars, with the views of both databases.
 
 ===  ========================  ==========  ========  =====  ========  ========  =====  ========  ====================
 Run  What                      Stage       WNS, ps   TNS    Hold, ps  Overflow  DRC    Area um2  Verdict
@@ -26,4 +27,7 @@ Run  What                      Stage       WNS, ps   TNS    Hold, ps  Overflow  
 08   clean rebuild, both       GDS         +62.8,    0      +9.6      0         0      22,042    SIGNOFF PASS,
      databases                             +26.6 at                                              both
                                            833.3
+09   release 1.0, make         GDS,        +62.8,    0      +9.6      0         0      22,042    SIGNOFF PASS,
+     release                   views       +26.6 at                                              both, release
+                                           833.3                                                 bars
 ===  ========================  ==========  ========  =====  ========  ========  =====  ========  ====================
