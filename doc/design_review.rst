@@ -14,6 +14,9 @@ netlist, and is given in the same form. R19 to R22 came from a second
 reading of the plan against the requirements, after both databases had
 been signed off. R19 and R21 held for the plan but not for the design,
 which already did what their fixes ask. Each now has a directed test.
+R23 to R31 came from an independent reading of the rule of release 1.1
+(Genesee-SDM specification, section 9.5) before the RTL change, and R32
+from the bench runs of that change.
 
 2. Findings
 ===========
@@ -125,4 +128,58 @@ R22   minor     ``aclk`` reaches its pin 20 ps      The integration notes limit 
                 ``aclk`` path signed off with 0 ps  constraints add it to the setup and   (runs 06 and 07).
                 of hold slack fails in the chip.    hold uncertainty of every path
                                                     between the two clocks.
+R23   serious   The first recovery bound of the     The bound of r + 1,288 is given for   Bench run stalls, seed 4:
+                backlog rule counted only the four  the slots owed at r alone. The end    every slot owed at a rise of
+                owed frames. After a stall of 8T    of all backlog drops is derived from  pcs_ready is free by r + 1,288
+                or more the four owners behind      the port's lag of at most nine        (fails with the bound set to
+                them expire in turn after           frames and its gain of T - 256        600). The r + 19T figure is
+                pcs_ready rises, so a frame         cycles a period: r + 19T at 1.2 GHz   derived, not run.
+                sampled after r + 1,288 can still   and r + 22T at 1.15 GHz.
+                be dropped for backlog.
+R24   serious   A decoded frame closed partway at   Section 9.4 classes the rest by its   Bench run stalls, seed 4 (the
+                a claim resumes after the stall,    tag, as section 9.3 does: stale       8T stall closes a frame
+                when its slot waits again for the   unless its slot waits again.          partway and the rest returns
+                claiming frame. Section 9.4 called                                        after it).
+                the rest stale, section 9.3
+                resolves it against the new frame.
+R25   serious   The first decoder advice (drop a    A decoder that must avoid it drops a  Not run: a requirement on the
+                held frame 4T after its LLR beat    held decoded frame when it accepts    decoder, which the bench's
+                31) still lets a late decoded       LLR beat 0 of a new frame with the    decoder does not follow.
+                frame be resolved against the next  same tag.
+                frame with its tag, in a window of
+                about 330 cycles.
+R26   minor     A lost decoded frame's blank frame  Section 8.3 no longer says that a     Wording. Bench run expiry
+                takes the port for 256 cycles, so   lost decoded frame costs only its     loses frames, but no case
+                the next frame can expire although  own frame: the next frames must       places a neighbour at the edge
+                its decoder keeps within A_bit.     absorb the 256 cycles within their    of its allowance.
+                                                    allowances.
+R27   minor     A stall of a little over 4T, begun  Section 9.5 gives the shorter stall.  Record of release 1.0 (run
+                just before a claim, wraps the                                            10): 4T and 8T stalls.
+                generation bit, not only one of
+                8T.
+R28   minor     Two decoded frames can be closed    The bound no longer counts closed     Wording.
+                partway at once, one being padded   frames apart.
+                while the next waits in the queue,
+                against the bound's 'at most one'.
+R29   minor     The recovery conclusion was stated  The premise stands in the sentence    As R23.
+                without its premise about the       that gives r + 1,288.
+                frame in progress.
+R30   minor     The edge at which BACKLOG_COUNT     Both change at t0 + 1, as DROP_COUNT  Not run in the same cycle: the
+                and STATUS.backlog change was not   and STATUS.drop do.                   bench clears between backlog
+                given, so a clear or status write                                         drops.
+                in the same cycle could not be
+                timed.
+R31   minor     An AXI reset in mid-stall was said  Section 9.5 names the exception.      Bench run stalls, seed 4 (AXI
+                to change nothing in the core, but                                        reset in mid-stall).
+                the next frame takes the default
+                configuration.
+R32   serious   Found by the bench on the release   The release 1.1 RTL starts the        Bench run stalls, seed 4 (an
+                1.1 RTL. Blank frames left in ring  search at the claim that registers a  8T stall after a 4T stall).
+                order from the slot after the last  blank while none waits, so blanks
+                blank sent, not in the order of     leave in claim order.
+                their claims. In release 1.0 the
+                blanks are alike at the port, but
+                in 1.1 the order decides when each
+                owed slot is freed, and a frame
+                that the rule admits was dropped.
 ====  ========  ==================================  ====================================  ==============================

@@ -90,6 +90,8 @@ Offset  Name           Access  Core  Reset       Fields
 0x20    SHORT_COUNT    RO      yes   0           decoded frames padded
 0x24    LONG_COUNT     RO      yes   0           decoded frames cut
 0x28    EXPIRED_COUNT  RO      yes   0           frames whose slot was claimed before they ended
+0x2C    BACKLOG_COUNT  RO      yes   0           frames dropped because their slot was owed
+                                                 (release 1.1; unlisted in release 1.0)
 0x30    NOISE_EST0     RO      yes   0x00008000  [15:0] E of pair 0
 0x34    NOISE_EST1     RO      yes   0x00008000  [15:0] E of pair 1
 0x38    NOISE_EST2     RO      yes   0x00008000  [15:0] E of pair 2
@@ -109,7 +111,12 @@ Bit  Name              Set by
 4    ``short``         a padded decoded frame
 5    ``long``          a cut decoded frame
 6    ``expired``       an expired frame
+7    ``backlog``       a frame dropped for an owed slot (release 1.1)
 ===  ================  ===========================================
+
+Release 1.1 adds ``BACKLOG_COUNT`` and ``STATUS.backlog`` (Genesee-SDM
+specification, section 9.5). In release 1.0 offset 0x2C is unlisted and
+``STATUS`` bit 7 reads 0 and ignores writes.
 
 Counters are 16 bits in bits 15:0 and stop at 0xFFFF. ``COMMAND.clear``
 sets every counter to 0. ``COMMAND.slip`` discards the next beat
@@ -162,4 +169,13 @@ transfer on the edge at which a reset is first sampled  discarded (inputs), not 
 claims its slot                                         section 9.4)
 decoded beat taken at the claim edge, while the         starts a new decoded frame
 expired frame's decoded frame is in progress
+first beat of a frame sampled at the edge at which the  the slot is still owed at that edge; the frame
+``pcs_last`` that ends its slot's debt is accepted      is dropped and counts in ``BACKLOG_COUNT``
+(release 1.1)
+buffer busy and slot owed at a frame's first beat       counts in ``DROP_COUNT`` only
+(release 1.1)
+core reset while ``pcs_ready`` is held low (release     every owed slot, counter and frame is cleared;
+1.1)                                                    the next frame is frame 0
+AXI reset while ``pcs_ready`` is held low (release      the core goes on; ``BACKLOG_COUNT`` keeps
+1.1)                                                    counting and is read whole after the reset
 ======================================================  ==============================================

@@ -432,6 +432,20 @@ frame that never returns costs only its own frame. Because the buffer ring
 is shorter than the slot ring, every LLR beat of the frame that last used
 the slot has been accepted by then.
 
+**Release 1.1.** A frame is admitted only if, in addition, the slot next in
+the ring is not owed (section 9.5). The slot is not owed at ``t0`` if it was
+never owed since reset, or if the ``pcs_last`` that ended its debt was
+accepted at an edge before ``t0``. A frame that finds its buffer free and
+its slot owed is dropped whole in the same way, but counts in
+``BACKLOG_COUNT`` and sets ``STATUS.backlog`` in place of ``DROP_COUNT`` and
+``STATUS.drop``. A frame whose buffer is busy counts as a drop, whether or
+not its slot is owed, so each dropped frame counts in exactly one of the
+two counters. A slot can hold up admission only while the PCS port owes the
+last beat of a frame that expired in it (section 9.5). A decoded frame that
+never returns costs its own frame, and its blank frame then takes the PCS
+port for 256 cycles, which the next frames must absorb within their own
+allowances.
+
 8.4 Decoder allowances
 ----------------------
 
@@ -574,14 +588,120 @@ ended                                  its 128 beats, in order, as section 9.3 g
 
 If the expired frame's decoded frame has started and not ended, it is
 closed at ``c``. The next decoded beat starts a new decoded frame, which
-the rules of section 9.3 class by its tag, so the rest of a frame that
-stopped partway is consumed as a stale frame.
+the rules of section 9.3 class by its tag. The rest of a frame that stopped
+partway is therefore consumed as a stale frame, unless its slot is waiting
+again for the frame that claimed it (section 9.5).
 
 Frames reach the PCS port in the order in which they are resolved. Where
 several expired frames that had not started wait, they leave in the order
-of their claims. These rules assume that ``pcs_ready`` is never held low for
-``4T`` cycles or more. After a longer stall the labels of the frames that
-were then admitted are not specified.
+of their claims. In release 1.0 these rules assume that ``pcs_ready`` is
+never held low for ``4T`` cycles or more, and after a longer stall the
+labels of the frames that were then admitted are not specified. Release 1.1
+drops that assumption: with the rule of section 9.5 they hold for every
+``pcs_ready`` pattern.
+
+9.5 Backlog (release 1.1)
+-------------------------
+
+This section is the change of release 1.1. It gives the outcome of every
+``pcs_ready`` pattern and every length of stall.
+
+**Owed slots.** A slot is owed from the claim edge ``c`` at which its frame
+expires (section 9.4) until the edge at which that expired frame's
+``pcs_last`` is accepted. A frame whose ``pcs_last`` is accepted at ``c``
+itself still expires, but leaves its slot not owed. While a slot is owed, no
+frame is admitted into it (section 8.3); frames that would be are dropped
+whole and count in ``BACKLOG_COUNT``. The rings do not move for them, so
+every later frame waits for the same slot until it is no longer owed.
+
+**Why.** A slot is claimed again only after every PCS beat of the frame that
+expired in it has been accepted. No slot therefore ever holds two expired
+frames, and no beat of an expired frame is still inside the block when its
+slot is claimed a second time. The resolver tells the two frames that may
+share a slot apart by one generation bit (the frame that owns the slot, and
+the one that expired in it). Without the rule, a stall that lasts a little
+over ``4T`` cycles, begun just before a claim, lets a slot be claimed twice
+while a beat of its first frame waits, so that the bit wraps. That beat could then read the candidates of a later
+frame, an expired frame that had not started could be lost with no PCS
+beats, and a late ``pcs_last`` could end a later frame's ownership, so that
+the later frame neither expired nor was sent.
+
+**Frames that wait.** At any edge, at most eight admitted frames have PCS
+beats that have not all been accepted: in each of the four slots its owner
+and at most one expired frame that it owes. Of the expired frames, at most
+four are blank frames waiting to start (one per slot, section 9.4). The
+others were closed partway or had ended their decoded frames before their
+claims. The bound follows from the rule: a slot that owes a
+frame takes no new owner, so it cannot gain a second expired frame.
+
+**PCS port.** For every ``pcs_ready`` pattern:
+
+- every frame that reaches the PCS port, resolved, expired or blank, gives
+  exactly 128 beats, with ``pcs_last`` on the 128th and on no other;
+- frames arrive in the order of section 9.4: a frame's 128 beats are never
+  split by a beat of another frame, blank frames start only between frames,
+  in the order of their claims, ahead of decoded frames that wait;
+- every label is the one that section 9.3 gives, or 0 where section 9.4
+  gives 0; no label is looked up in the candidate word of a frame other than
+  its own;
+- no admitted frame reaches the port twice, and each reaches it once its
+  decoded frame has been resolved or its slot has been claimed again, unless
+  a core reset comes first; every frame that is not admitted counts in
+  ``DROP_COUNT`` or ``BACKLOG_COUNT``.
+
+**Decoded frames after a stall.** While ``pcs_ready`` is low the resolver
+fills, ``dec_bit_ready`` falls, and the decoder can return nothing. Decoded
+frames that the decoder still holds when their slots are claimed are classed
+by their tags, as section 9.3 gives: one whose slot is not waiting is
+consumed as stale; one whose slot waits again for a later frame with the
+same tag is resolved against that later frame, because a tag of two bits
+cannot tell them apart. ``STALE_COUNT``, ``SHORT_COUNT`` and
+``EXPIRED_COUNT`` show such frames. A decoder that must not have its frames
+resolved against later ones drops a decoded frame that it still holds as
+soon as it accepts LLR beat 0 of a new frame with the same ``dec_llr_tag``.
+
+**Recovery.** Let ``pcs_ready`` be high from edge ``r`` on. Every frame owed
+at ``r`` leaves before every decoded frame that starts after ``r``: blank
+frames start at the first frame boundary, ahead of waiting decoded beats, a
+closed frame is padded by the resolver alone, and an expired frame whose
+decoded frame had ended has all its beats inside the block. Ahead of them
+stands at most the frame in progress at ``r``. If that frame has expired, or
+the decoder offers the rest of its decoded frame without pause, it ends
+within 256 cycles of ``r``. The resolver gives one PCS beat every two cycles
+(section 9.3), so the owed frames, at most four of 128 beats, take at most
+``4 x 256 = 1,024`` cycles more, and 8 cycles pass between the candidate
+read and the port. Every slot owed at ``r`` is therefore free by
+``r + 1,288``.
+
+Frames that wait at ``r`` without owing anything can still expire after
+``r`` and make their slots owed again, so drops for backlog end later. Let
+the decoder also keep within the allowances of section 8.4 for every frame
+admitted after ``r``. At ``r`` at most nine frames wait for the port: the
+eight of the bound above and the frame whose first beat is being sampled.
+Each needs 256 cycles of the port, whether it is resolved or blank, and a
+frame that expires instead of being resolved costs the port no more. The
+port is thus behind by at most ``9 x 256 = 2,304`` cycles at ``r``, and it
+gains ``T - 256`` cycles in each frame period, 128 at 1.2 GHz and 112 at
+1.15 GHz. After 18 frame periods at 1.2 GHz, or 21 at 1.15 GHz, it is no
+longer behind. A frame first sampled one further period later, at
+``r + 19T`` or ``r + 22T``, finds no slot owed and is admitted under the
+rules of section 8.3 as in release 1.0, and the allowances of section 8.4
+again keep it from drops and expiry. Frames between ``r`` and that edge can
+still be dropped for backlog or expire, and each such frame is counted. No
+core reset is needed.
+
+**Counter and status.** ``BACKLOG_COUNT`` and ``STATUS.backlog`` change at
+``t0 + 1``, as ``DROP_COUNT`` and ``STATUS.drop`` do, and behave as the other
+counters and sticky bits (Genesee-SDM interface description, section
+3): the counter stops at 0xFFFF, ``COMMAND.clear`` in the cycle of a backlog
+drop wins and the drop is not counted, and a write of 1 to ``STATUS.backlog``
+in the cycle of a backlog drop leaves the bit 1. A core reset in mid-stall
+clears the counter, the sticky bit, every owed slot and every frame in the
+block, and the next frame after it is frame 0 in an empty block. An AXI reset
+in mid-stall changes nothing in the core but the configuration, which the
+next frame to start takes at its default (section 2.3): frames, owed slots
+and counts go on, and the next read of ``BACKLOG_COUNT`` gives the core value
+at its edge.
 
 10. Control and status
 ======================

@@ -24,6 +24,7 @@ COUNTER_MAX      = 0xFFFF
 
 COUNTERS = ("FRAME_COUNT", "DROP_COUNT", "OVERRUN_COUNT", "STALE_COUNT", "SHORT_COUNT", "LONG_COUNT",
             "EXPIRED_COUNT")
+BACKLOG_COUNTERS = COUNTERS + ("BACKLOG_COUNT",)
 
 STATUS_OVERRUN      = 1 << 0
 STATUS_OVERRUN_LOST = 1 << 1
@@ -32,6 +33,9 @@ STATUS_STALE        = 1 << 3
 STATUS_SHORT        = 1 << 4
 STATUS_LONG         = 1 << 5
 STATUS_EXPIRED      = 1 << 6
+STATUS_BACKLOG      = 1 << 7
+
+RELEASES = ("1.0", "1.1")
 
 # A claim acts this many edges after the edge that samples the first beat
 CLAIM_DELAY = 2
@@ -154,10 +158,15 @@ class SdmCore:
     """Transaction-level core: beats in, frames, LLR beats and PCS beats out.
 
     Edges are clk edge numbers chosen by the caller. They only order the
-    admission rule, so any monotonic count works.
+    admission rule, so any monotonic count works. Release "1.1" adds the
+    backlog rule, under which a slot that owes an expired frame admits none.
     """
 
-    def __init__(self, coset_label=arithmetic.COSET_LABEL):
+    def __init__(self, coset_label=arithmetic.COSET_LABEL, release="1.0"):
+        if release not in RELEASES:
+            raise ValueError(f"release {release} is not one of {RELEASES}")
+        self.release = release
+        self.counter_names = BACKLOG_COUNTERS if release == "1.1" else COUNTERS
         self.coset_label = coset_label
         self.interleaver = Interleaver()
         self.candidate_store = CandidateStore()
@@ -176,8 +185,9 @@ class SdmCore:
         self.slot_release = [NEVER] * SLOTS
         self.slot_state = ["free"] * SLOTS
         self.slot_expired = [0] * SLOTS
+        self.debt_release = [NEVER] * SLOTS
         self.llr_queue = []
-        self.counters = dict.fromkeys(COUNTERS, 0)
+        self.counters = dict.fromkeys(self.counter_names, 0)
         self.status = 0
 
     # ------------------------------------------------------------------------
@@ -188,7 +198,7 @@ class SdmCore:
         if slip:
             self.pending_slips += 1
         if clear:
-            self.counters = dict.fromkeys(COUNTERS, 0)
+            self.counters = dict.fromkeys(self.counter_names, 0)
 
     def clear_status(self, mask):
         self.status &= ~mask
@@ -229,7 +239,8 @@ class SdmCore:
         if self.position == 0:
             self.frame_time_constants = _split_tc(noise_tc)
             buffer_free = self.buffer_release[self.next_buffer] < edge
-            if buffer_free:
+            slot_owed = self.release == "1.1" and not self.debt_release[self.next_slot] < edge
+            if buffer_free and not slot_owed:
                 result.expired = self._claim(self.next_slot, edge)
                 self.frame = Frame(self.frame_number, self.next_buffer, self.next_slot,
                                    clip, self.frame_time_constants, edge)
@@ -241,6 +252,10 @@ class SdmCore:
                 self.frame_number += 1
                 self._count("FRAME_COUNT", 0)
                 result.started = "admitted"
+            elif buffer_free:
+                self.frame = None
+                self._count("BACKLOG_COUNT", STATUS_BACKLOG)
+                result.started = "backlog"
             else:
                 self.frame = None
                 self._count("DROP_COUNT", STATUS_DROP)
@@ -294,8 +309,13 @@ class SdmCore:
         state = self.slot_state[slot]
         if state not in ("waiting", "resolving"):
             raise ValueError(f"slot {slot} claimed while its frame is {state}")
+
+        # Raised rather than asserted, so that python -O keeps the check.
+        if self.release == "1.1" and self.slot_expired[slot]:
+            raise AssertionError(f"slot {slot} claimed while it owes an expired frame")
         self._count("EXPIRED_COUNT", STATUS_EXPIRED)
         self.slot_expired[slot] += 1
+        self.debt_release[slot] = HELD
         resolution = Resolution(slot, expired=True, blank=state == "waiting")
         if resolution.blank:
             resolution.labels = [0] * POINTS_PER_FRAME
@@ -366,10 +386,15 @@ class SdmCore:
     def pcs_last(self, edge, slot):
         """The pcs_last beat of the frame in `slot` was accepted at `edge`.
 
-        The last beat of an expired frame comes first and frees nothing.
+        The last beat of an expired frame comes first. It leaves the frame
+        that owns the slot alone and only ends the slot's debt.
         """
+        # A last beat at the claim edge is taken after the claim, so it lands
+        # here and the debt ends at that edge, before any later frame's start.
         if self.slot_expired[slot]:
             self.slot_expired[slot] -= 1
+            if not self.slot_expired[slot]:
+                self.debt_release[slot] = edge
             return
         if self.slot_state[slot] != "resolving":
             raise ValueError(f"slot {slot} is not being resolved")

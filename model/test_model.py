@@ -491,6 +491,175 @@ def test_reset_restores_frame_zero():
 
 
 # ----------------------------------------------------------------------------
+# Backlog (release 1.1)
+# ----------------------------------------------------------------------------
+
+def stalled_core(release, beats, frames_wanted=8):
+    """Admit frames with every LLR frame read and no pcs_last accepted."""
+    core = frames.SdmCore(release=release)
+    edge = fill_slots(core, beats, frames_wanted)
+    return core, edge
+
+
+def test_owed_slot_drops_into_backlog():
+    _, beats = frame_samples(8)
+    core, edge = stalled_core("1.1", beats)
+    assert core.slot_expired == [1, 1, 1, 1] and core.counters["EXPIRED_COUNT"] == 4
+
+    # Buffer 0 free, slot 0 owed by frame 0
+    for _ in range(2):
+        first = core.beat(edge + 3, beats[0])
+        assert first.started == "backlog" and first.frame is None and first.expired is None
+        edge, result = run_frame(core, edge + 3, beats[1:])
+        assert result.completed is None
+    assert core.counters["BACKLOG_COUNT"] == 2 and core.counters["DROP_COUNT"] == 0
+    assert core.counters["FRAME_COUNT"] == 8 and core.counters["EXPIRED_COUNT"] == 4
+    assert core.status == frames.STATUS_EXPIRED | frames.STATUS_BACKLOG
+    assert (core.frame_number, core.next_buffer, core.next_slot) == (8, 0, 0)
+
+
+def test_busy_buffer_and_owed_slot_count_as_drop():
+    _, beats = frame_samples(9)
+    core, edge = stalled_core("1.1", beats, 6)
+
+    # Frames 6 and 7 are never read, so buffer 0 is busy for frame 8
+    edge, _ = run_frame(core, edge, beats)
+    edge, _ = run_frame(core, edge, beats)
+    first = core.beat(edge + 3, beats[0])
+    assert first.started == "dropped"
+    assert not core.debt_release[0] < edge + 3
+    assert core.counters["DROP_COUNT"] == 1 and core.counters["BACKLOG_COUNT"] == 0
+    assert core.status & frames.STATUS_DROP and not core.status & frames.STATUS_BACKLOG
+
+    # Buffer 0 read, slot 0 still owed
+    edge, _ = run_frame(core, edge + 3, beats[1:])
+    core.llr_last(edge + 1, 2)
+    first = core.beat(edge + 3, beats[0])
+    assert first.started == "backlog"
+    assert core.counters["DROP_COUNT"] == 1 and core.counters["BACKLOG_COUNT"] == 1
+
+
+@pytest.mark.parametrize("offset", [1, 2])
+def test_last_beat_up_to_claim_edge_leaves_slot_free(offset):
+    labels, beats = frame_samples(10)
+    core = frames.SdmCore(release="1.1")
+    edge = fill_slots(core, beats, 4)
+    for slot in range(4):
+        core.decoded(frames.decoded_beats(coded_bits(labels), slot))
+    for slot in (1, 2, 3):
+        core.pcs_last(edge, slot)
+    start = edge + 3
+    claim = start + frames.CLAIM_DELAY
+
+    # A last beat before the claim edge is taken before the beat, one at it after
+    if offset < frames.CLAIM_DELAY:
+        core.pcs_last(start + offset, 0)
+    first = core.beat(start, beats[0])
+    if offset == frames.CLAIM_DELAY:
+        core.pcs_last(claim, 0)
+    assert (first.expired is not None) == (offset == frames.CLAIM_DELAY)
+    assert core.slot_expired[0] == 0
+    assert core.debt_release[0] == (claim if first.expired else frames.NEVER)
+
+    # Frame 8 takes slot 0 and expires frame 4
+    edge, _ = run_frame(core, start, beats[1:])
+    core.llr_last(edge + 1, 0)
+    edge = fill_slots(core, beats, 3, edge + 1)
+    first = core.beat(edge + 3, beats[0])
+    assert first.started == "admitted" and first.frame.number == 8 and first.frame.slot == 0
+    assert first.expired.blank
+    assert core.counters["BACKLOG_COUNT"] == 0
+
+
+@pytest.mark.parametrize("offset, started", [(-1, "admitted"), (0, "backlog"), (1, "backlog")])
+def test_debt_must_end_before_start(offset, started):
+    _, beats = frame_samples(11)
+    core, edge = stalled_core("1.1", beats)
+    start = edge + 3
+    core.pcs_last(start + offset, 0)
+    first = core.beat(start, beats[0])
+    assert first.started == started
+    assert core.counters["BACKLOG_COUNT"] == int(started == "backlog")
+
+
+def test_paid_debt_admits_next_frame():
+    _, beats = frame_samples(12)
+    core, edge = stalled_core("1.1", beats)
+    assert core.beat(edge + 3, beats[0]).started == "backlog"
+    edge, _ = run_frame(core, edge + 3, beats[1:])
+
+    # Blank frame 0 leaves, frame 8 takes slot 0 and frame 4 expires in it
+    core.pcs_last(edge + 1, 0)
+    first = core.beat(edge + 3, beats[0])
+    assert first.started == "admitted"
+    assert (first.frame.number, first.frame.buffer, first.frame.slot) == (8, 0, 0)
+    assert first.expired.blank and first.expired.slot == 0
+    assert core.slot_expired == [1, 1, 1, 1] and core.debt_release[0] == frames.HELD
+    assert core.counters["EXPIRED_COUNT"] == 5 and core.counters["BACKLOG_COUNT"] == 1
+
+    # Slot 1 still owes frame 1
+    edge, _ = run_frame(core, edge + 3, beats[1:])
+    core.llr_last(edge + 1, 0)
+    assert core.beat(edge + 3, beats[0]).started == "backlog"
+    assert core.counters["BACKLOG_COUNT"] == 2
+
+
+def test_backlog_count_saturates_and_clears():
+    _, beats = frame_samples(13)
+    core, edge = stalled_core("1.1", beats)
+
+    # Preset near the top, because every backlog drop takes 128 beats
+    core.counters["BACKLOG_COUNT"] = 0xFFFD
+    for _ in range(3):
+        assert core.beat(edge + 3, beats[0]).started == "backlog"
+        edge, _ = run_frame(core, edge + 3, beats[1:])
+    assert core.counters["BACKLOG_COUNT"] == 0xFFFF
+
+    core.command(clear=True)
+    assert core.counters == dict.fromkeys(frames.BACKLOG_COUNTERS, 0)
+    assert core.status == frames.STATUS_EXPIRED | frames.STATUS_BACKLOG
+    core.clear_status(frames.STATUS_BACKLOG)
+    assert core.status == frames.STATUS_EXPIRED
+
+
+def test_reset_clears_backlog():
+    _, beats = frame_samples(14)
+    core, edge = stalled_core("1.1", beats)
+    assert core.beat(edge + 3, beats[0]).started == "backlog"
+    run_frame(core, edge + 3, beats[1:50])
+
+    core.reset()
+    assert core.counters == dict.fromkeys(frames.BACKLOG_COUNTERS, 0) and core.status == 0
+    assert core.slot_expired == [0] * 4 and core.debt_release == [frames.NEVER] * 4
+    first = core.beat(edge + 1000, beats[0])
+    assert first.started == "admitted" and first.expired is None
+    assert (first.frame.number, first.frame.buffer, first.frame.slot) == (0, 0, 0)
+
+
+def test_long_stall_by_release():
+    _, beats = frame_samples(15)
+    with pytest.raises(ValueError):
+        frames.SdmCore(release="1.2")
+
+    # Release 1.0 admits frame 8, and slot 0 holds two expired frames
+    core, edge = stalled_core("1.0", beats, 9)
+    assert core.slot_expired == [2, 1, 1, 1]
+    assert core.counters["FRAME_COUNT"] == 9 and core.counters["EXPIRED_COUNT"] == 5
+    assert "BACKLOG_COUNT" not in core.counters and not core.status & frames.STATUS_BACKLOG
+
+    # Release 1.1 drops it
+    core, edge = stalled_core("1.1", beats)
+    assert core.beat(edge + 3, beats[0]).started == "backlog"
+    assert core.slot_expired == [1, 1, 1, 1]
+
+    # With the debt forced off, the model refuses a second expired frame
+    core, edge = stalled_core("1.1", beats)
+    core.debt_release[0] = frames.NEVER
+    with pytest.raises(AssertionError, match="owes an expired frame"):
+        core.beat(edge + 3, beats[0])
+
+
+# ----------------------------------------------------------------------------
 # Vector files
 # ----------------------------------------------------------------------------
 
