@@ -54,6 +54,7 @@ FLOW_TCL  := flow/common.tcl flow/settings.tcl
 
 include tools/flow.mk
 include tools/eco.mk
+include tools/eco2.mk
 
 
 .PHONY: test-vt-share
@@ -64,7 +65,7 @@ include tools/eco.mk
 all: gds
 
 ci: place check-floorplan test-floorplan-check vt-share test-vt-share early equiv test-pin-order random-start \
-    prove-survivors test-prove-survivors bank-image test-bank-image
+    prove-survivors test-prove-survivors bank-image test-bank-image eco2-rtl-equiv
 
 # ============================================================================
 # Stage keys
@@ -265,9 +266,18 @@ $(ECO_EXTRACT)/parasitics/SS.spef $(ECO_EXTRACT)/parasitics/FF.spef &: $(ECO_BUI
 	  { cat $(ECO_BUILD)/extract.log; exit 1; }
 	@tail -2 $(ECO_BUILD)/extract.log
 
-# The base, its own netlist checks, the ECO round on it, and the ECO's
-# sign-off and checks, in this order. One whole run goes at a time, about
-# 20 minutes and 5 GB each. Every part runs even where an earlier one
+ECO2_EXTRACT := $(ECO2_BUILD)/extract
+
+$(ECO2_EXTRACT)/parasitics/SS.spef $(ECO2_EXTRACT)/parasitics/FF.spef &: $(ECO2_BUILD)/8_eco.odb $(ECO2_SRC)/patched \
+                                                                       $(SDM_MACRO_LIBS)
+	signoff run signoff/sdm_eco2.toml --only parasitics --out $(ECO2_EXTRACT) > $(ECO2_BUILD)/extract.log 2>&1 || \
+	  { cat $(ECO2_BUILD)/extract.log; exit 1; }
+	@tail -2 $(ECO2_BUILD)/extract.log
+
+# The base, its own netlist checks, the ECO round on it, the ECO's sign-off
+# and checks, then the functional round of release 1.1 with its sign-off and
+# checks, in this order. One whole run goes at a time, about 20 minutes and
+# 5 GB each. Every part runs even where an earlier one
 # failed, and the target then fails. No recipe calls make, so make -n only
 # prints the commands.
 ifneq ($(filter signoff release,$(MAKECMDGOALS)),)
@@ -278,12 +288,97 @@ endif
 NETLIST   := $(BUILD)/6_final.v
 CHECK_DIR := $(BUILD)/checks
 
-signoff: signoff-base signoff-scripts eco eco-signoff eco-signoff-scripts
+signoff: signoff-base signoff-scripts eco eco-signoff eco-signoff-scripts eco2 eco2-signoff eco2-signoff-scripts
 
 signoff-base: $(BUILD)/6_final.gds $(SDM_MACRO_LIBS)
 	signoff run signoff/sdm.toml $(SIGNOFF_FLAGS)
 
 signoff-scripts: clock-check scan-shift test-scan-shift four-state test-four-state
+
+# ============================================================================
+# Release 1.1
+# ============================================================================
+
+# The RTL and bench of release 1.0 stay as they are. Release 1.1 is a patch
+# that make applies to copies of them, which the functional round, its
+# sign-off and the continuous integration read.
+ECO2_PATCH := eco/release_1_1.patch
+
+$(ECO2_SRC)/patched: $(ECO2_PATCH) $(RTL_FILES) $(BENCH_FILES) tb/README.rst
+	@rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
+	@cp --parents $(RTL_FILES) $(BENCH_FILES) tb/README.rst $(ECO2_SRC)/
+	patch -d $(ECO2_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO2_PATCH)
+	@touch $@
+
+eco2-sources: $(ECO2_SRC)/patched
+
+# The registers, gates and macro pins whose inputs the patch changes, and
+# the edits that copy their new logic into the routed database
+$(ECO2_BUILD)/patch.key: $(BUILD)/synth/synth.v $(ECO2_BUILD)/synth/synth.v eco/functional_patch.py FORCE
+	$(call update_key,$(SDM_SLOW_LIBS))
+
+$(ECO2_BUILD)/patch.tcl: $(ECO2_BUILD)/patch.key
+	python3 eco/functional_patch.py --start $(BUILD)/synth/synth.v --synth $(ECO2_BUILD)/synth/synth.v \
+	  --liberty $(SDM_SLOW_LIBS) --lef $(SDM_CELL_LEFS) $(SDM_MACRO_LEFS) --sat '$(SAT_SOLVER)' --jobs 8 \
+	  --out $@ --summary $(ECO2_BUILD)/patch.json > $(ECO2_BUILD)/patch.log || { cat $(ECO2_BUILD)/patch.log; exit 1; }
+	@cat $(ECO2_BUILD)/patch.log
+
+# The frozen table of the round's sign-off lists exactly what the round
+# added to the tree and removed or moved, from its own account, and must
+# equal the committed table.
+ECO2_FROZEN := signoff/sdm_eco2.frozen.toml
+
+$(ECO2_BUILD)/frozen.toml: $(ECO2_BUILD)/8_eco.odb scripts/frozen_except.py
+	python3 scripts/frozen_except.py --patch $(ECO2_BUILD)/patch.json --cells $(ECO2_BUILD)/8_eco_cells.txt \
+	  --start $(ECO2_BUILD)/start.def --out $@
+
+eco2-frozen-check: $(ECO2_BUILD)/frozen.toml
+	@diff -u $(ECO2_FROZEN) $< > $<.diff || \
+	  { head -30 $<.diff; echo "FAIL frozen table: $(ECO2_FROZEN) differs from $<"; exit 1; }
+	@echo "PASS frozen table: $(ECO2_FROZEN) equals $<"
+
+eco2-signoff: $(ECO2_BUILD)/8_eco.gds $(ECO2_SRC)/patched eco2-frozen-check $(SDM_MACRO_LIBS)
+	signoff run signoff/sdm_eco2.toml $(SIGNOFF_FLAGS)
+
+eco2-signoff-scripts: eco2-clock-check eco2-scan-shift eco2-four-state
+
+eco2-scan-shift eco2-four-state: NETLIST = $(ECO2_BUILD)/8_eco.v
+eco2-scan-shift eco2-four-state: CHECK_DIR = $(ECO2_BUILD)/checks
+
+eco2-scan-shift: $(ECO2_BUILD)/8_eco.odb
+	$(SCAN_SHIFT) --out $(CHECK_DIR)/scan_shift
+
+eco2-four-state: $(ECO2_BUILD)/8_eco.odb
+	$(FOUR_STATE) --out $(CHECK_DIR)/four_state
+
+eco2-clock-check: $(ECO2_BUILD)/8_eco.odb $(ECO2_EXTRACT)/parasitics/SS.spef
+	python3 scripts/check_clock.py --layout $(ECO2_BUILD)/8_eco.def --spef $(ECO2_EXTRACT)/parasitics/SS.spef \
+	  --out $(ECO2_BUILD)/clock --period $(ECO2_PERIOD) --bound clk=41.6 --bound aclk=83.3
+
+# Release 1.0 under the stalls that release 1.1 specifies: the patched
+# bench's stall run on the 1.0 RTL, in its observe mode, which prints what
+# differs from the new rule instead of failing
+STALL_RECORD := build/stall_record
+
+STALL_FILES  = $(SIM_MODELS) $(RTL_FILES) $(addprefix $(ECO2_SRC)/,$(BENCH_FILES))
+
+stall-record: $(ECO2_SRC)/patched
+	@mkdir -p $(STALL_RECORD)
+	$(call run_sim,$(BENCH_TOP),$(STALL_FILES),+test=stalls +seed=4 +observe +period_ns=0.833333,1,$(STALL_RECORD)/at_833.log)
+	$(call run_sim,$(BENCH_TOP),$(STALL_FILES),+test=stalls +seed=4 +observe +period_ns=0.869565,1,$(STALL_RECORD)/at_870.log)
+	@grep -h "^OBSERVE" $(STALL_RECORD)/at_*.log | grep -v " rule: " | cut -c1-160
+
+# The round's new cells, highlighted over the routed database
+eco2-picture: $(ECO2_BUILD)/8_eco_changes.png
+
+$(ECO2_BUILD)/8_eco_changes.png: $(ECO2_BUILD)/8_eco.odb scripts/changes_picture.py
+	python3 scripts/changes_picture.py --def $(ECO2_BUILD)/8_eco.def --lef $(SDM_CELL_LEFS) $(SDM_MACRO_LEFS) \
+	  --prefix eco2_ --patch $(ECO2_BUILD)/patch.json --out $@
+
+# Function checks of release 1.1 on the patched copies, for the continuous
+# integration
+eco2-function: $(ECO2_SRC)/patched
+	signoff run signoff/sdm_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_eco2
 
 # ============================================================================
 # Simulation
@@ -313,7 +408,7 @@ clean:
 
 .PHONY: test model-test function
 
-test: model-test function ci
+test: model-test function eco2-function ci
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -343,6 +438,8 @@ include tools/mutants.mk
 # ============================================================================
 
 .PHONY: pin-order pin-order-check test-pin-order views release
+.PHONY: stall-record eco2-picture eco2-sources eco2-frozen-check eco2-signoff eco2-signoff-scripts eco2-scan-shift eco2-four-state \
+        eco2-clock-check eco2-function
 
 # Both sign-offs at the release bars with their checks, then the views of
 # both databases and the pin order checked against the committed document
@@ -361,8 +458,9 @@ PIN_ORDER := build/pin_order.rst
 
 pin-order: $(PIN_ORDER)
 
-$(PIN_ORDER): $(BUILD)/6_final.odb $(ECO_BUILD)/7_eco.odb scripts/pin_order.py
-	python3 scripts/pin_order.py --def $(BUILD)/6_final.def --def $(ECO_BUILD)/7_eco.def --out $@
+$(PIN_ORDER): $(BUILD)/6_final.odb $(ECO_BUILD)/7_eco.odb $(ECO2_BUILD)/8_eco.odb scripts/pin_order.py
+	python3 scripts/pin_order.py --def $(BUILD)/6_final.def --def $(ECO_BUILD)/7_eco.def --def $(ECO2_BUILD)/8_eco.def \
+	  --out $@
 
 pin-order-check: $(PIN_ORDER)
 	@diff -u doc/pin_order.rst $(PIN_ORDER) > $(PIN_ORDER).diff || \
@@ -393,7 +491,7 @@ test-pin-order:
 # parasitics at SS and FF, and a timing view of each corner. Every corner
 # is timed in a session of its own, because with both loaded the fast view
 # takes the slow clock-to-output.
-views: $(VIEWS)/sdm/MANIFEST $(VIEWS)/sdm_eco/MANIFEST
+views: $(VIEWS)/sdm/MANIFEST $(VIEWS)/sdm_eco/MANIFEST $(VIEWS)/sdm_eco2/MANIFEST
 
 # $(call write_views,LAYOUT,STAGE_DIR,STAGE,FOLDER,PARASITICS,TITLE,VARIABLES)
 define write_views
@@ -422,3 +520,8 @@ $(VIEWS)/sdm_eco/MANIFEST: $(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/7_eco.gds $(ECO_E
                            $(ECO_EXTRACT)/parasitics/FF.spef flow/views.tcl $(FLOW_TCL) $(SDC_FILES)
 	$(call write_views,eco_layout,$(ECO_BUILD),7_eco,$(@D),$(ECO_EXTRACT)/parasitics,sdm at 1.2 GHz after the ECO,\
 	  SDM_CLK_PERIOD=$(ECO_PERIOD))
+
+$(VIEWS)/sdm_eco2/MANIFEST: $(ECO2_BUILD)/8_eco.odb $(ECO2_BUILD)/8_eco.gds $(ECO2_EXTRACT)/parasitics/SS.spef \
+                            $(ECO2_EXTRACT)/parasitics/FF.spef flow/views.tcl $(FLOW_TCL) $(SDC_FILES)
+	$(call write_views,eco2_layout,$(ECO2_BUILD),8_eco,$(@D),$(ECO2_EXTRACT)/parasitics,\
+	  sdm release 1.1 at 1.2 GHz after the functional ECO,SDM_CLK_PERIOD=$(ECO2_PERIOD))
