@@ -80,6 +80,13 @@ Script (target)                       What it holds                             
 ``scripts/eco_report.py``             an ECO round touches at most 3% of instances,   a DEF with 7.8% touched and one
 (``eco-record``)                      adds no flop, keeps SLVT under 35% and          flop added
                                       negative slack out
+``scripts/eco_report.py --patch``     the functional round adds exactly the           a bound of 0.01% on the round of
+(``eco2-record``)                     patch's flops, its timing repair touches at     run 11
+                                      most 2.9% of instances, SLVT under 35%, no
+                                      negative slack
+``scripts/frozen_except.py``          the committed frozen table of release 1.1       the table with one removed cell
+(``eco2-frozen-check``)               equals the one written from the round's         left out
+                                      account
 ``tools/sim.mk``                      the workload and ``core_reset`` runs with       the point FIFO's scale assertion
 (``random-start``)                    every register of ``sdm`` from three random     before it waited for the first
                                       starts, with no failed assertion or             reset (seed 3)
@@ -96,8 +103,12 @@ The items below were not run or not reached:
 
 * saturation of the counters other than ``OVERRUN_COUNT``, which share its
   code;
-* ``pcs_ready`` held low for ``4T`` cycles or more, after which the
-  specification leaves the labels open;
+* ``pcs_ready`` held low for ``4T`` cycles or more in release 1.0, after
+  which its specification leaves the labels open. Run 10 records what the
+  1.0 RTL does then; release 1.1 specifies it and its bench checks it;
+* in release 1.1, ``BACKLOG_COUNT`` at saturation, a ``COMMAND.clear`` or
+  ``STATUS`` write in the cycle of a backlog drop, and the end of backlog
+  drops at ``19T`` or ``22T``, which is derived only;
 * the point at which an expired frame's labels turn to 0, which the ports
   cannot bound, so the bench accepts any even point;
 * a beat lost behind 127 erased beats, whose outcome the specification

@@ -336,30 +336,44 @@ if {[llength $unplaced]} {
 # Clocks of new registers
 # ============================================================================
 
-# A new register or gate hangs on the leaf net of the nearest sink that the
-# same port or gate clocks, so the tree itself is not changed.
+# A new register or gate hangs on the leaf net of a sink that the same port
+# or gate clocks, so the tree itself is not changed. The sink is the one
+# whose name shares the longest start with the new cell's, which is its
+# neighbour in the RTL and so sits on the same branch of the tree, and the
+# nearest one among those.
+proc shared_start {first second} {
+  set length 0
+  set limit [expr {min([string length $first], [string length $second])}]
+  while {$length < $limit && [string index $first $length] eq [string index $second $length]} {
+    incr length
+  }
+  return $length
+}
+
 proc nearest_sink {inst root} {
   lassign [$inst getLocation] x y
   set gate [regexp {^ICG} [[$inst getMaster] getName]]
+  set name [$inst getName]
   set best {}
-  dict for {name sink_root} $::sink_root {
+  dict for {sink_name sink_root} $::sink_root {
     if {$sink_root ne $root} {
       continue
     }
-    set sink [$::block findInst $name]
+    set sink [$::block findInst $sink_name]
     if {[regexp {^ICG} [[$sink getMaster] getName]] != $gate || [$sink findITerm CLK] eq "NULL"} {
       continue
     }
     lassign [$sink getLocation] sink_x sink_y
-    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-    if {$best eq {} || $distance < [lindex $best 0]} {
-      set best [list $distance $sink]
+    set key [list [expr {-[shared_start $name $sink_name]}] [expr {abs($sink_x - $x) + abs($sink_y - $y)}]]
+    if {$best eq {} || [lindex $key 0] < [lindex $best 0] ||
+        ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] < [lindex $best 1])} {
+      set best [list {*}$key $sink]
     }
   }
   if {$best eq {}} {
-    error "no sink of $root near [$inst getName]"
+    error "no sink of $root beside $name"
   }
-  return [lindex $best 1]
+  return [lindex $best 2]
 }
 
 dict for {name root} $eco2::clocks {

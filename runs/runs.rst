@@ -9,7 +9,9 @@ is the core area. A record of each run stands beside this table. Runs 04
 and 05 are the databases before the slot expiry rule. Runs 06 and 07 are
 the current databases. Run 08 rebuilt both from a clean clone with the
 same result, and run 09 is release 1.0, built the same way at the release
-bars, with the views of both databases.
+bars, with the views of both databases. Run 10 records release 1.0 under
+the PCS stalls that release 1.1 specifies, and run 11 is the functional
+ECO of release 1.1 on the 1.2 GHz database, with its sign-off.
 
 ===  ========================  ==========  ========  =====  ========  ========  =====  ========  ====================
 Run  What                      Stage       WNS, ps   TNS    Hold, ps  Overflow  DRC    Area um2  Verdict
@@ -30,4 +32,8 @@ Run  What                      Stage       WNS, ps   TNS    Hold, ps  Overflow  
 09   release 1.0, make         GDS,        +62.8,    0      +9.6      0         0      22,042    SIGNOFF PASS,
      release                   views       +26.6 at                                              both, release
                                            833.3                                                 bars
+10   release 1.0 under PCS     bench       \-        \-     \-        \-        \-     \-        mixed labels and lost
+     stalls                                                                                      frames from 8T
+11   functional ECO, release   GDS         +26.6 at  0      +9.7      0         0      22,042    SIGNOFF PASS
+     1.1                                   833.3
 ===  ========================  ==========  ========  =====  ========  ========  =====  ========  ====================
