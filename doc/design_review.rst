@@ -174,10 +174,10 @@ R31   minor     An AXI reset in mid-stall was said  Section 9.5 names the except
                 the next frame takes the default
                 configuration.
 R32   serious   Found by the bench on the release   The release 1.1 RTL starts the        Bench run stalls, seed 4 (an
-                1.1 RTL. Blank frames left in ring  search at the claim that registers a  8T stall after a 4T stall).
-                order from the slot after the last  blank while none waits, so blanks
-                blank sent, not in the order of     leave in claim order.
-                their claims. In release 1.0 the
+                1.1 RTL. Blank frames left in ring  search at the slot after the newest   8T stall after a 4T stall).
+                order from the slot after the last  claim. Waiting blanks belong to the
+                blank sent, not in the order of     last four claims, so they leave in
+                their claims. In release 1.0 the    claim order.
                 blanks are alike at the port, but
                 in 1.1 the order decides when each
                 owed slot is freed, and a frame

@@ -10,8 +10,9 @@ and 05 are the databases before the slot expiry rule. Runs 06 and 07 are
 the current databases. Run 08 rebuilt both from a clean clone with the
 same result, and run 09 is release 1.0, built the same way at the release
 bars, with the views of both databases. Run 10 records release 1.0 under
-the PCS stalls that release 1.1 specifies, and run 11 is the functional
-ECO of release 1.1 on the 1.2 GHz database, with its sign-off.
+the PCS stalls that release 1.1 specifies, run 11 is the functional ECO
+of release 1.1 on the 1.2 GHz database, with its sign-off, and run 12 is
+release 1.1, built by ``make release`` from a clean clone.
 
 ===  ========================  ==========  ========  =====  ========  ========  =====  ========  ====================
 Run  What                      Stage       WNS, ps   TNS    Hold, ps  Overflow  DRC    Area um2  Verdict
@@ -36,4 +37,8 @@ Run  What                      Stage       WNS, ps   TNS    Hold, ps  Overflow  
      stalls                                                                                      frames from 8T
 11   functional ECO, release   GDS         +26.6 at  0      +9.7      0         0      22,042    SIGNOFF PASS
      1.1                                   833.3
+12   release 1.1, make         GDS,        +62.8,    0      +9.6,     0         0      22,042    SIGNOFF PASS, all
+     release                   views       +26.6,           +9.7                                 three, release bars
+                                           +26.6 at
+                                           833.3
 ===  ========================  ==========  ========  =====  ========  ========  =====  ========  ====================
