@@ -83,3 +83,15 @@ random-start:
 	done; \
 	if [ $$runs -eq 0 ]; then echo "FAIL random start: no run or seed given"; status=1; fi; \
 	exit $$status
+
+# ============================================================================
+# Random start of the routed netlists
+# ============================================================================
+
+# The bench on a routed netlist, every cell model of sdm started from the
+# values that the simulator draws for {seed}
+GATE_RANDOM_SIM := $(SIM_TOOL) sim -f {files} --top {top} -nospecify --timescale 1ns/1ps --threads 2 --seed 1 \
+                     --two-state=random:{seed} --two-state-module sdm {args}
+
+RANDOM_START_GATES = python3 scripts/random_start.py --models $(GATE_MODELS) --top $(BENCH_TOP) \
+                       --simulate '$(GATE_RANDOM_SIM)' --jobs 4
