@@ -288,7 +288,8 @@ endif
 NETLIST   := $(BUILD)/6_final.v
 CHECK_DIR := $(BUILD)/checks
 
-signoff: signoff-base signoff-scripts eco eco-signoff eco-signoff-scripts eco2 eco2-signoff eco2-signoff-scripts
+signoff: signoff-base signoff-scripts eco eco-signoff eco-signoff-scripts random-start-eco test-random-start-gates \
+         eco2 eco2-signoff eco2-signoff-scripts
 
 signoff-base: $(BUILD)/6_final.gds $(SDM_MACRO_LIBS)
 	signoff run signoff/sdm.toml $(SIGNOFF_FLAGS)
@@ -340,7 +341,7 @@ eco2-frozen-check: $(ECO2_BUILD)/frozen.toml
 eco2-signoff: $(ECO2_BUILD)/8_eco.gds $(ECO2_SRC)/patched eco2-frozen-check $(SDM_MACRO_LIBS)
 	signoff run signoff/sdm_eco2.toml $(SIGNOFF_FLAGS)
 
-eco2-signoff-scripts: eco2-clock-check eco2-scan-shift eco2-four-state
+eco2-signoff-scripts: eco2-clock-check eco2-scan-shift eco2-four-state random-start-eco2
 
 eco2-scan-shift eco2-four-state: NETLIST = $(ECO2_BUILD)/8_eco.v
 eco2-scan-shift eco2-four-state: CHECK_DIR = $(ECO2_BUILD)/checks
@@ -379,6 +380,29 @@ $(ECO2_BUILD)/8_eco_changes.png: $(ECO2_BUILD)/8_eco.odb scripts/changes_picture
 # integration
 eco2-function: $(ECO2_SRC)/patched
 	signoff run signoff/sdm_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_eco2
+
+# ============================================================================
+# Release 1.2
+# ============================================================================
+
+# The bench from random register values on the routed netlists of both
+# 1.2 GHz databases, with the runs and seeds of random-start
+RANDOM_START_PERIOD := 0.833333
+ECO2_BENCH_FILES     = $(addprefix $(ECO2_SRC)/,$(BENCH_FILES))
+
+random-start-eco: $(ECO_BUILD)/7_eco.odb
+	$(RANDOM_START_GATES) --netlist $(ECO_BUILD)/7_eco.v --bench $(BENCH_FILES) --runs $(RANDOM_START_RUNS) \
+	  --seeds $(RANDOM_START_SEEDS) --period $(RANDOM_START_PERIOD) --out $(ECO_BUILD)/random_start
+
+random-start-eco2: $(ECO2_BUILD)/8_eco.odb $(ECO2_SRC)/patched
+	$(RANDOM_START_GATES) --netlist $(ECO2_BUILD)/8_eco.v --bench $(ECO2_BENCH_FILES) --runs $(RANDOM_START_RUNS) \
+	  --seeds $(RANDOM_START_SEEDS) --period $(RANDOM_START_PERIOD) --out $(ECO2_BUILD)/random_start
+
+# The same on a netlist whose pcs_valid register is held at one value
+test-random-start-gates: $(ECO_BUILD)/7_eco.odb
+	$(call expect_failure,$(RANDOM_START_GATES) --netlist $(ECO_BUILD)/7_eco.v --bench $(BENCH_FILES) --runs workload \
+	  --seeds 1 --period $(RANDOM_START_PERIOD) --out $(ECO_BUILD)/random_start_cut \
+	  --edits tests/cases/random_start_cut.edit,$(ECO_BUILD)/random_start_cut.log,^FAIL random start 1: workload)
 
 # ============================================================================
 # Simulation
@@ -438,6 +462,7 @@ include tools/mutants.mk
 # ============================================================================
 
 .PHONY: pin-order pin-order-check test-pin-order views release
+.PHONY: random-start-eco random-start-eco2 test-random-start-gates
 .PHONY: stall-record eco2-picture eco2-sources eco2-frozen-check eco2-signoff eco2-signoff-scripts eco2-scan-shift eco2-four-state \
         eco2-clock-check eco2-function
 
