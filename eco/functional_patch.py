@@ -2,23 +2,6 @@
 # ----------------------------------------------------------------------------
 # functional_patch.py: changed logic of a resynthesized netlist as odb edits
 # ----------------------------------------------------------------------------
-"""Write the edits that turn a routed database of the start netlist into one
-of the resynthesized netlist.
-
-Registers, macros and ports keep their names in both netlists, so their
-outputs are the inputs of one combinational problem. Every register, gate
-and macro pin of the resynthesized netlist is compared with the same pin of
-the start netlist. A pin that reads a new register, or differs on one of
-4,096 random values of those inputs, is changed. A pin whose two cones are
-the same gates, sizes and thresholds aside, is not. Every other pin goes to
-a SAT solver as a miter of its two cones, and is changed exactly when the
-solver finds a difference.
-
-For each changed pin the resynthesized fan-in cone is copied whole, down to
-registers, macros and ports. The copied cells and nets get new names, so no
-start cell is reused or changed. The start cone is left to the layout
-script, which removes what drives nothing once the pins have moved.
-"""
 
 import argparse
 import gzip
@@ -336,6 +319,9 @@ def changed_registers(start, synth, functions, solver, jobs):
             reads_new[net] = any(reads(netlist, input_net) for _, input_net in netlist.inputs(driver[0]))
         return reads_new[net]
 
+    # A pin that reads a new register or differs on the random values is
+    # changed, one whose two cones have the same shape is not, and the rest
+    # go to the SAT solver as miters.
     shape_start = structure(start)
     shape_synth = structure(synth)
     folder = tempfile.mkdtemp(prefix="functional_patch_")
@@ -426,7 +412,8 @@ def main():
                 continue
             endpoints.append((name, pin, net))
 
-    # Cones down to registers, macros and ports
+    # Cones down to registers, macros and ports, copied whole under new
+    # names; the layout script removes the start cells left without a load
     cone = []
     seen = set()
 
