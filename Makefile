@@ -65,7 +65,8 @@ include tools/eco2.mk
 all: gds
 
 ci: place check-floorplan test-floorplan-check vt-share test-vt-share early equiv test-pin-order random-start \
-    prove-survivors test-prove-survivors bank-image test-bank-image eco2-rtl-equiv
+    prove-survivors test-prove-survivors prove-survivors-eco2 test-prove-survivors-eco2 bank-image test-bank-image \
+    eco2-rtl-equiv
 
 # ============================================================================
 # Stage keys
@@ -446,14 +447,22 @@ function:
 
 PROOF_DIR := $(BUILD)/proofs
 
-.PHONY: prove-survivors test-prove-survivors
+.PHONY: prove-survivors test-prove-survivors prove-survivors-eco2 test-prove-survivors-eco2
 
+# Survivor proofs, ring order and counters, four side by side
 prove-survivors:
-	python3 tests/proofs/prove.py --out $(PROOF_DIR)
+	python3 tests/proofs/prove.py --out $(PROOF_DIR) --rtl rtl --jobs 4
 
-# Every proof must fail with a mutant that the bench catches
+# Every proof must fail with each of its controls
 test-prove-survivors:
-	python3 tests/proofs/prove.py --out $(PROOF_DIR) --control
+	python3 tests/proofs/prove.py --out $(PROOF_DIR) --rtl rtl --control --jobs 4
+
+# The same on the patched copies of release 1.1
+prove-survivors-eco2: $(ECO2_SRC)/patched
+	python3 tests/proofs/prove.py --out $(PROOF_DIR)_eco2 --rtl $(ECO2_SRC)/rtl --jobs 4
+
+test-prove-survivors-eco2: $(ECO2_SRC)/patched
+	python3 tests/proofs/prove.py --out $(PROOF_DIR)_eco2 --rtl $(ECO2_SRC)/rtl --control --jobs 4
 
 include tools/mutants.mk
 

@@ -9,8 +9,9 @@ import sys
 from pathlib import Path
 
 # The survivors of sign-off's mutation check come first, in textual form,
-# then for each proof a mutant that the bench catches, which must make that
-# proof fail. An edit acts on every instance of its module.
+# then for each proof a mutant that the bench catches, or one that breaks
+# the claim of the proof, which must make that proof fail. An edit acts on
+# every instance of its module.
 MUTANTS = {
     "estimator_bit3": (
         "sdm_noise_est.sv",
@@ -52,6 +53,49 @@ MUTANTS = {
         "sdm_lane.sv",
         "(negative ? 17'({magnitude, 1'b1}) : 17'd0);\n",
         "(negative ? 17'({magnitude, 1'b0}) : 17'd0);\n",
+    ),
+    "frame_busy": (
+        "sdm_frame_ctrl.sv",
+        "      buffer_busy <= (buffer_busy & ~buffer_free) | ({1'b0, admit_event} << next_buffer);\n",
+        "      buffer_busy <= {1'b0, admit_event} << next_buffer;\n",
+    ),
+    "counter_wrap": (
+        "sdm_frame_ctrl.sv",
+        "      end else if (count != 16'hFFFF) begin\n",
+        "      end else begin\n",
+    ),
+    "counter_clear": (
+        "sdm_frame_ctrl.sv",
+        "      if (rst || clear_command) begin\n        count <= '0;\n",
+        "      if (rst || (clear_command && !count_event[index])) begin\n        count <= '0;\n",
+    ),
+    # Release 1.1 copies, each failing one check of the release 1.2 bench
+    "owed_ignored": (
+        "sdm_resolver.sv",
+        "        slot_owed[claim_slot] <= ~(last_live & out_slot == claim_slot);\n",
+        "        slot_owed[claim_slot] <= 1'b0;\n",
+    ),
+    "event_beats_clear": (
+        "sdm_frame_ctrl.sv",
+        "      if (rst || clear_command) begin\n        count <= '0;\n      end else if (count != 16'hFFFF) begin\n"
+        "        count <= count + 16'd1;\n      end\n",
+        "      if (rst) begin\n        count <= '0;\n      end else if (count_event[index] && count != 16'hFFFF) begin\n"
+        "        count <= count + 16'd1;\n      end else if (clear_command) begin\n        count <= '0;\n      end\n",
+    ),
+    "status_clear_last": (
+        "sdm_frame_ctrl.sv",
+        "      status <= (status & ~status_cleared) | status_event;\n",
+        "      status <= (status | status_event) & ~status_cleared;\n",
+    ),
+    "saturated_event_beats_clear": (
+        "sdm_frame_ctrl.sv",
+        "      if (rst || clear_command) begin\n",
+        "      if (rst || (clear_command && !(count_event[index] && count == 16'hFFFF))) begin\n",
+    ),
+    "lost_beat_unflagged": (
+        "sdm_point_fifo.sv",
+        "  assign lost_event = lose;\n",
+        "  assign lost_event = 1'b0;\n",
     ),
 }
 
