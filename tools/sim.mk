@@ -93,5 +93,15 @@ random-start:
 GATE_RANDOM_SIM := $(SIM_TOOL) sim -f {files} --top {top} -nospecify --timescale 1ns/1ps --threads 2 --seed 1 \
                      --two-state=random:{seed} --two-state-module sdm {args}
 
-RANDOM_START_GATES = python3 scripts/random_start.py --models $(GATE_MODELS) --top $(BENCH_TOP) \
-                       --simulate '$(GATE_RANDOM_SIM)' --jobs 4
+RANDOM_START_GATES = python3 scripts/bench_runs.py --models $(GATE_MODELS) --top $(BENCH_TOP) \
+                       --simulate '$(GATE_RANDOM_SIM)' --label "random start" --jobs 4
+
+# ============================================================================
+# Long bench runs
+# ============================================================================
+
+# Runs of the release 1.1 bench that sign-off's bench time leaves out, on
+# the RTL, one thread each
+BENCH_RUN_SIM := $(SIM_TOOL) sim -f {files} --top {top} --threads 1 --seed 1 {args}
+
+BENCH_RUNS = python3 scripts/bench_runs.py --models $(SIM_MODELS) --top $(BENCH_TOP) --simulate '$(BENCH_RUN_SIM)'
