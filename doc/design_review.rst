@@ -15,8 +15,9 @@ reading of the plan against the requirements, after both databases had
 been signed off. R19 and R21 held for the plan but not for the design,
 which already did what their fixes ask. Each now has a directed test.
 R23 to R31 came from an independent reading of the rule of release 1.1
-(Genesee-SDM specification, section 9.5) before the RTL change, and R32
-from the bench runs of that change.
+(Genesee-SDM specification, section 9.5) before the RTL change, R32 from
+the bench runs of that change, and R33 from the bench runs of release 1.2,
+which change only documents and the bench.
 
 2. Findings
 ===========
@@ -132,22 +133,23 @@ R23   serious   The first recovery bound of the     The bound of r + 1,288 is gi
                 backlog rule counted only the four  the slots owed at r alone. The end    every slot owed at a rise of
                 owed frames. After a stall of 8T    of all backlog drops is derived from  pcs_ready is free by r + 1,288
                 or more the four owners behind      the port's lag of at most nine        (fails with the bound set to
-                them expire in turn after           frames and its gain of T - 256        600). The r + 19T figure is
-                pcs_ready rises, so a frame         cycles a period: r + 19T at 1.2 GHz   derived, not run.
-                sampled after r + 1,288 can still   and r + 22T at 1.15 GHz.
-                be dropped for backlog.
+                them expire in turn after           frames and its gain of T - 256        600). Its backlog_end sequence
+                pcs_ready rises, so a frame         cycles a period: r + 19T at 1.2 GHz   checks r + 19T at 1.2 GHz and
+                sampled after r + 1,288 can still   and r + 22T at 1.15 GHz.              r + 22T at 1.15 GHz (make
+                be dropped for backlog.                                                   stall-runs); the last drop
+                                                                                          came at r + 1,823 (run 13).
 R24   serious   A decoded frame closed partway at   Section 9.4 classes the rest by its   Bench run stalls, seed 4 (the
                 a claim resumes after the stall,    tag, as section 9.3 does: stale       8T stall closes a frame
                 when its slot waits again for the   unless its slot waits again.          partway and the rest returns
                 claiming frame. Section 9.4 called                                        after it).
                 the rest stale, section 9.3
                 resolves it against the new frame.
-R25   serious   The first decoder advice (drop a    A decoder that must avoid it drops a  Not run: a requirement on the
-                held frame 4T after its LLR beat    held decoded frame when it accepts    decoder, which the bench's
-                31) still lets a late decoded       LLR beat 0 of a new frame with the    decoder does not follow.
-                frame be resolved against the next  same tag.
-                frame with its tag, in a window of
-                about 330 cycles.
+R25   serious   The first decoder advice (drop a    A decoder that must avoid it drops a  Bench run stalls, seed 4, with
+                held frame 4T after its LLR beat    held decoded frame when it accepts    the decoder of section 9.5:
+                31) still lets a late decoded       LLR beat 0 of a new frame with the    no label of another frame at
+                frame be resolved against the next  same tag. Amended by R33.             the PCS port. The decoder that
+                frame with its tag, in a window of                                        keeps its frames runs apart
+                about 330 cycles.                                                         (make stall-runs).
 R26   minor     A lost decoded frame's blank frame  Section 8.3 no longer says that a     Wording. Bench run expiry
                 takes the port for 256 cycles, so   lost decoded frame costs only its     loses frames, but no case
                 the next frame can expire although  own frame: the next frames must       places a neighbour at the edge
@@ -164,11 +166,11 @@ R28   minor     Two decoded frames can be closed    The bound no longer counts c
 R29   minor     The recovery conclusion was stated  The premise stands in the sentence    As R23.
                 without its premise about the       that gives r + 1,288.
                 frame in progress.
-R30   minor     The edge at which BACKLOG_COUNT     Both change at t0 + 1, as DROP_COUNT  Not run in the same cycle: the
-                and STATUS.backlog change was not   and STATUS.drop do.                   bench clears between backlog
-                given, so a clear or status write                                         drops.
-                in the same cycle could not be
-                timed.
+R30   minor     The edge at which BACKLOG_COUNT     Both change at t0 + 1, as DROP_COUNT  Bench run stalls, seed 4: a
+                and STATUS.backlog change was not   and STATUS.drop do.                   clear and a STATUS write in
+                given, so a clear or status write                                         the cycle of a backlog drop;
+                in the same cycle could not be                                            saturation run backlog: a
+                timed.                                                                    clear at 0xFFFF in that cycle.
 R31   minor     An AXI reset in mid-stall was said  Section 9.5 names the exception.      Bench run stalls, seed 4 (AXI
                 to change nothing in the core, but                                        reset in mid-stall).
                 the next frame takes the default
@@ -182,4 +184,12 @@ R32   serious   Found by the bench on the release   The release 1.1 RTL starts t
                 in 1.1 the order decides when each
                 owed slot is freed, and a frame
                 that the rule admits was dropped.
+R33   serious   Found by the bench of release 1.2.  Section 9.5 amends the rule (release  Bench run stalls, seed 4: the
+                The decoder advice of R25 cannot    1.2). The decoder accepts LLR beat 0  long stalls with a decoder of
+                be kept under the handshake rule:   of a new frame only while it offers   the amended rule give no label
+                a decoded beat on offer cannot be   no beat of a frame with the same tag  of another frame. The advice
+                withdrawn, and once taken after     and has none partly sent, and drops   of R25 alone fails the same
+                the new frame's LLR beat 31 it      the rest of that tag's frames then.   check (make test-bench-checks).
+                starts a decoded frame that is      The block is unchanged.
+                resolved against the new frame.
 ====  ========  ==================================  ====================================  ==============================

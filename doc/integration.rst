@@ -257,9 +257,15 @@ Core reset                             not needed to recover
 A decoder that keeps decoded frames while ``dec_bit_ready`` is low may
 return them after their slots have been claimed again. They are then
 classed by their tags: a frame whose slot waits for a later frame with
-the same tag is resolved against it. A decoder that must avoid this drops
-a decoded frame that it still holds as soon as it accepts LLR beat 0 of a
-new frame with the same ``dec_llr_tag``.
+the same tag is resolved against it. A decoder that must avoid this keeps
+the decoder rule of the Genesee-SDM specification, section 9.5 (release
+1.2). It accepts LLR beat 0 of a new frame only when it offers no beat of
+a decoded frame with the same ``dec_llr_tag`` and has no such frame partly
+sent, completing such a frame first with ``dec_llr_ready`` low, and it
+drops every other decoded frame with that tag at that edge. Dropping alone,
+the advice of release 1.1, is not enough: a beat on offer cannot be
+withdrawn, and once taken after the new frame's LLR beat 31 it is resolved
+against the new frame.
 
 6. Resets
 =========

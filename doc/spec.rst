@@ -604,7 +604,8 @@ drops that assumption: with the rule of section 9.5 they hold for every
 -------------------------
 
 This section is the change of release 1.1. It gives the outcome of every
-``pcs_ready`` pattern and every length of stall.
+``pcs_ready`` pattern and every length of stall. Release 1.2 amends the
+decoder rule and changes no logic of the block.
 
 **Owed slots.** A slot is owed from the claim edge ``c`` at which its frame
 expires (section 9.4) until the edge at which that expired frame's
@@ -656,9 +657,27 @@ by their tags, as section 9.3 gives: one whose slot is not waiting is
 consumed as stale; one whose slot waits again for a later frame with the
 same tag is resolved against that later frame, because a tag of two bits
 cannot tell them apart. ``STALE_COUNT``, ``SHORT_COUNT`` and
-``EXPIRED_COUNT`` show such frames. A decoder that must not have its frames
-resolved against later ones drops a decoded frame that it still holds as
-soon as it accepts LLR beat 0 of a new frame with the same ``dec_llr_tag``.
+``EXPIRED_COUNT`` show such frames.
+
+**Decoder rule (release 1.2).** A decoder that must not have its frames
+resolved against later ones accepts LLR beat 0 of a new frame only in a
+cycle in which it offers no beat of a decoded frame with the same
+``dec_llr_tag`` and has no such frame partly sent. It therefore completes
+such a frame first, with ``dec_llr_ready`` low meanwhile. At the edge at
+which it accepts LLR beat 0 it drops every decoded frame with that tag
+that it still holds. The beats of a frame completed in this way are
+accepted before the new frame's LLR beat 31, when the slot does not wait
+for the new frame, so sections 9.3 and 9.4 class them as beats of their
+own frame: resolved while it waits, closed with it if it expired, and
+stale otherwise. Both parts are needed, because the handshake rule
+(Genesee-SDM interface description, section 2) does not let the decoder
+withdraw a beat on offer. A decoder that only drops what it holds has the
+beat on offer taken after the new frame's LLR beat 31, and that beat then
+starts a decoded frame that is resolved against the new frame. The time
+spent completing the frame counts against the new frame's ``A_llr``. While
+``pcs_ready`` is low such a decoder soon takes no more LLR frames, so the
+frames that follow are dropped for a busy buffer rather than for an owed
+slot.
 
 **Recovery.** Let ``pcs_ready`` be high from edge ``r`` on. Every frame owed
 at ``r`` leaves before every decoded frame that starts after ``r``: blank
