@@ -66,7 +66,7 @@ all: gds
 
 ci: place check-floorplan test-floorplan-check vt-share test-vt-share early equiv test-pin-order random-start \
     prove-survivors test-prove-survivors prove-survivors-eco2 test-prove-survivors-eco2 bank-image test-bank-image \
-    eco2-rtl-equiv
+    eco2-rtl-equiv stall-runs test-bench-checks
 
 # ============================================================================
 # Stage keys
@@ -304,12 +304,14 @@ signoff-scripts: clock-check scan-shift test-scan-shift four-state test-four-sta
 # The RTL and bench of release 1.0 stay as they are. Release 1.1 is a patch
 # that make applies to copies of them, which the functional round, its
 # sign-off and the continuous integration read.
-ECO2_PATCH := eco/release_1_1.patch
+# Release 1.2 adds bench runs and leaves the RTL and databases of 1.1 as
+# they are, as a second patch on top of the first.
+ECO2_PATCHES := eco/release_1_1.patch eco/release_1_2.patch
 
-$(ECO2_SRC)/patched: $(ECO2_PATCH) $(RTL_FILES) $(BENCH_FILES) tb/README.rst
+$(ECO2_SRC)/patched: $(ECO2_PATCHES) $(RTL_FILES) $(BENCH_FILES) tb/README.rst
 	@rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
 	@cp --parents $(RTL_FILES) $(BENCH_FILES) tb/README.rst $(ECO2_SRC)/
-	patch -d $(ECO2_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO2_PATCH)
+	for patch in $(ECO2_PATCHES); do patch -d $(ECO2_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch; done
 	@touch $@
 
 eco2-sources: $(ECO2_SRC)/patched
@@ -391,19 +393,71 @@ eco2-function: $(ECO2_SRC)/patched
 RANDOM_START_PERIOD := 0.833333
 ECO2_BENCH_FILES     = $(addprefix $(ECO2_SRC)/,$(BENCH_FILES))
 
+RANDOM_START_GATE_RUNS = $(foreach run,$(RANDOM_START_RUNS),--run '+test=$(run) +period_ns=$(RANDOM_START_PERIOD)')
+
 random-start-eco: $(ECO_BUILD)/7_eco.odb
-	$(RANDOM_START_GATES) --netlist $(ECO_BUILD)/7_eco.v --bench $(BENCH_FILES) --runs $(RANDOM_START_RUNS) \
-	  --seeds $(RANDOM_START_SEEDS) --period $(RANDOM_START_PERIOD) --out $(ECO_BUILD)/random_start
+	$(RANDOM_START_GATES) --netlist $(ECO_BUILD)/7_eco.v --sources $(BENCH_FILES) $(RANDOM_START_GATE_RUNS) \
+	  --seeds $(RANDOM_START_SEEDS) --out $(ECO_BUILD)/random_start
 
 random-start-eco2: $(ECO2_BUILD)/8_eco.odb $(ECO2_SRC)/patched
-	$(RANDOM_START_GATES) --netlist $(ECO2_BUILD)/8_eco.v --bench $(ECO2_BENCH_FILES) --runs $(RANDOM_START_RUNS) \
-	  --seeds $(RANDOM_START_SEEDS) --period $(RANDOM_START_PERIOD) --out $(ECO2_BUILD)/random_start
+	$(RANDOM_START_GATES) --netlist $(ECO2_BUILD)/8_eco.v --sources $(ECO2_BENCH_FILES) $(RANDOM_START_GATE_RUNS) \
+	  --seeds $(RANDOM_START_SEEDS) --out $(ECO2_BUILD)/random_start
 
 # The same on a netlist whose pcs_valid register is held at one value
 test-random-start-gates: $(ECO_BUILD)/7_eco.odb
-	$(call expect_failure,$(RANDOM_START_GATES) --netlist $(ECO_BUILD)/7_eco.v --bench $(BENCH_FILES) --runs workload \
-	  --seeds 1 --period $(RANDOM_START_PERIOD) --out $(ECO_BUILD)/random_start_cut \
-	  --edits tests/cases/random_start_cut.edit,$(ECO_BUILD)/random_start_cut.log,^FAIL random start 1: workload)
+	$(call expect_failure,$(RANDOM_START_GATES) --netlist $(ECO_BUILD)/7_eco.v --sources $(BENCH_FILES) \
+	  --run '+test=workload +period_ns=$(RANDOM_START_PERIOD)' --seeds 1 --out $(ECO_BUILD)/random_start_cut \
+	  --edits tests/cases/random_start_cut.edit,$(ECO_BUILD)/random_start_cut.log,^FAIL random start 1: .test=workload)
+
+# Runs of the release 1.2 bench outside sign-off, in the simulator, on the
+# patched copies
+BENCH_RUN_DIR    := build/bench_runs
+ECO2_SIM_SOURCES  = $(addprefix $(ECO2_SRC)/,$(RTL_FILES)) $(ECO2_BENCH_FILES)
+PERIOD_1_2GHZ    := 0.833333
+PERIOD_1_15GHZ   := 0.869565
+
+# The long stalls with the decoder that keeps its frames, and sign-off's
+# stall run at the 1.15 GHz frame period, where the end of backlog drops is
+# 22T
+stall-runs: $(ECO2_SRC)/patched
+	$(BENCH_RUNS) --sources $(ECO2_SIM_SOURCES) --label "stall run" --jobs 3 --out $(BENCH_RUN_DIR)/stalls \
+	  --run '+test=stalls +seed=4 +decoder=keep +period_ns=$(PERIOD_1_2GHZ)' \
+	  --run '+test=stalls +seed=4 +decoder=keep +period_ns=$(PERIOD_1_15GHZ)' \
+	  --run '+test=stalls +seed=4 +period_ns=$(PERIOD_1_15GHZ)'
+
+# Every counter to 0xFFFF through the ports, about 35 minutes with four
+# runs at once
+SATURATION_RUNS := stale drop backlog expired short long
+
+saturation: $(ECO2_SRC)/patched
+	$(BENCH_RUNS) --sources $(ECO2_SIM_SOURCES) --label saturation --jobs 4 --timeout 7200 --out $(BENCH_RUN_DIR)/saturation \
+	  $(foreach counter,$(SATURATION_RUNS),--run '+test=saturate +counter=$(counter) +period_ns=$(PERIOD_1_2GHZ)')
+
+# $(call bench_failure,NAME,MUTANT or -,PLUSARGS,PATTERN): the run must fail,
+# on a copy of the patched RTL with the mutant, for the reason given
+define bench_failure
+	@rm -rf $(BENCH_RUN_DIR)/failing/$(1)
+	@if [ "$(2)" != "-" ]; then python3 tests/proofs/mutate.py $(2) $(BENCH_RUN_DIR)/failing/$(1)/rtl --rtl $(ECO2_SRC)/rtl > /dev/null; \
+	 else mkdir -p $(BENCH_RUN_DIR)/failing/$(1)/rtl && cp $(ECO2_SRC)/rtl/*.sv $(BENCH_RUN_DIR)/failing/$(1)/rtl/; fi
+	$(call expect_failure,$(BENCH_RUNS) --sources $(addprefix $(BENCH_RUN_DIR)/failing/$(1)/,$(RTL_FILES)) $(ECO2_BENCH_FILES) \
+	  --label "bench check" --out $(BENCH_RUN_DIR)/failing/$(1)/run --run '$(3) +period_ns=$(PERIOD_1_2GHZ)',\
+	  $(BENCH_RUN_DIR)/failing/$(1).log,$(4))
+endef
+
+# The new checks of the release 1.2 bench, each on the bad input that it
+# must fail: the decoder advice of release 1.1 and slots that are never
+# owed in the own-label check, a late backlog drop bound, clears and status
+# writes that lose to a backlog drop, a counter that wraps or that a clear
+# at 0xFFFF does not reset, and a lost beat that sets no status bit
+test-bench-checks: $(ECO2_SRC)/patched
+	$(call bench_failure,decoder_advice,-,+test=stalls +seed=4 +decoder=drop_only,where its own is)
+	$(call bench_failure,owed_ignored,owed_ignored,+test=stalls +seed=4,never reach the PCS port)
+	$(call bench_failure,backlog_bound,-,+test=stalls +seed=4 +backlog_bound=4,at or after r \+ 4T)
+	$(call bench_failure,event_beats_clear,event_beats_clear,+test=stalls +seed=4,BACKLOG_COUNT reads)
+	$(call bench_failure,status_clear_last,status_clear_last,+test=stalls +seed=4,STATUS.backlog written 1)
+	$(call bench_failure,counter_wrap,counter_wrap,+test=saturate +counter=stale,STALE_COUNT at saturation)
+	$(call bench_failure,saturated_event_beats_clear,saturated_event_beats_clear,+test=saturate +counter=stale,after the clear)
+	$(call bench_failure,lost_beat_unflagged,lost_beat_unflagged,+test=overrun,overrun_lost)
 
 # ============================================================================
 # Simulation
@@ -471,7 +525,7 @@ include tools/mutants.mk
 # ============================================================================
 
 .PHONY: pin-order pin-order-check test-pin-order views release
-.PHONY: random-start-eco random-start-eco2 test-random-start-gates
+.PHONY: random-start-eco random-start-eco2 test-random-start-gates stall-runs saturation test-bench-checks
 .PHONY: stall-record eco2-picture eco2-sources eco2-frozen-check eco2-signoff eco2-signoff-scripts eco2-scan-shift eco2-four-state \
         eco2-clock-check eco2-function
 

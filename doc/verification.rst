@@ -43,7 +43,8 @@ that sign-off allows. The run failed on RTL whose counters wrap past
 0xFFFF and on RTL whose counters stop at 0xFFFE. Its cost is listed below.
 The gate-level figures come from one gate-level check of the base's
 synthesized and final netlists, on which the extended run passed from
-three random starts and from all ones. It was not run on the ECO database.
+three random starts and from all ones. Sign-off's gate-level check runs
+it on the netlists of every database, and did so in run 12.
 
 ===============================================  ==========  ==========
 Measure                                          Before      After
@@ -53,6 +54,53 @@ All twelve runs, Verilator build                 3.1 s       5.7 s
 ``overrun`` run, one gate-level start            0.3-1.4 s   22-32 s
 Gate-level check, whole                          308 s       387 s
 ===============================================  ==========  ==========
+
+2.1 Release 1.2
+---------------
+
+Release 1.2 runs or proves what release 1.1 left unrun and changes no
+logic of the block. The new runs join the patched bench of release 1.1 as
+a second patch (``eco/release_1_2.patch``), so ``tb/`` keeps the bench of
+release 1.0. Each item and the run or proof that covers it are listed
+below. The figures come from run 13.
+
+=====================================  ===========================================  ==========================
+Item                                   Run or proof                                 Result
+=====================================  ===========================================  ==========================
+Decoder rule of section 9.5            ``stalls +seed=4`` with the dropping         no label of another frame
+                                       decoder: ``4T``, ``8T``, ``100T``, random    at the PCS port, both
+                                       stalls, a stall ending at a claim edge and   periods
+                                       two beginning one and two edges before one
+Decoder that keeps its frames          ``stalls +seed=4 +decoder=keep``             passes, both periods
+                                       (``make stall-runs``)
+End of backlog drops, ``19T`` and      ``backlog_end`` in both stall runs, every    last drop at ``r + 1823``
+``22T``                                frame from ``r + NT`` on must be admitted    (1.2 GHz) and ``r + 1747``
+                                                                                    (1.15 GHz), keeping decoder
+Clear or ``STATUS`` write in the       ``meet_drop`` in ``stalls +seed=4``, trials  one trial of each met, both
+cycle of a backlog drop (R30)          at ``A - 2`` to ``A + 2``                    periods
+Every counter at 0xFFFF, a clear at    six saturation runs (``make saturation``)    pass
+0xFFFF meeting an event                and ``overrun``
+Counter logic                          proof ``counters``, unbounded, both RTLs     proved
+Beat lost behind 127 erased beats      ``overrun``: ``STATUS.overrun_lost`` and     pass
+                                       three frames after a core reset
+Survivor 93                            proof ``ring_order`` of the assumption       proved, ``scan_en`` low
+Survivor 10                            proof ``lane`` up to stage 6                 stages 7 and 8 argued
+Random starts at 1.2 GHz               ``random-start-eco``, ``random-start-eco2``  6 of 6 runs each
+=====================================  ===========================================  ==========================
+
+The bench found one fault, in the specification. The decoder advice of
+release 1.1 could not be kept under the handshake rule, because a decoded
+beat on offer cannot be withdrawn (design review, R33). Section 9.5 now
+gives a rule that waits for such a frame, and the advice of release 1.1
+is kept as ``+decoder=drop_only``, which must fail the own-label check.
+A decoder that keeps the amended rule stops taking LLR frames during a PCS
+stall, so later frames drop for a busy buffer and few slots become owed.
+The sequences that need every slot owed make that decoder lose its
+decoded frames until ``pcs_ready`` rises for good, and its own-label check
+then judges the frames of the recovery alone.
+
+The sign-off bench keeps its twelve runs. Their time in the Verilator
+build rose from about 9 s to 12.7 s, within sign-off's 40 s.
 
 3. Own scripts
 ==============
@@ -91,7 +139,29 @@ Script (target)                       What it holds                             
 (``random-start``)                    every register of ``sdm`` from three random     before it waited for the first
                                       starts, with no failed assertion or             reset (seed 3)
                                       ``BENCH FAIL``
+``scripts/bench_runs.py``             the workload and ``core_reset`` runs on the     a netlist whose ``pcs_valid``
+(``random-start-eco``,                routed netlists of both 1.2 GHz databases       register is held at one value
+``random-start-eco2``)                from three random starts                        (``test-random-start-gates``)
+``scripts/bench_runs.py``             the stall runs and saturation runs outside      each new check on its failing
+(``stall-runs``, ``saturation``)      sign-off, in the simulator, each ending in      copy or plusarg, eight cases
+                                      ``BENCH PASS``                                  (``test-bench-checks``)
 ====================================  ==============================================  =================================
+
+The eight failing cases of ``test-bench-checks`` are listed below. Each
+must fail for the reason given, or the target fails.
+
+===============================  ======================================  ================================
+Case                             Bad input                               Failing check
+===============================  ======================================  ================================
+``decoder_advice``               ``+decoder=drop_only``                  own label (observer)
+``owed_ignored``                 slots never owed                        frames lost (observer)
+``backlog_bound``                ``+backlog_bound=4``                    end of backlog drops
+``event_beats_clear``            an event wins over ``COMMAND.clear``    clear in the cycle of a drop
+``status_clear_last``            a ``STATUS`` write clears a new event   write in the cycle of a drop
+``counter_wrap``                 counters wrap past 0xFFFF               ``STALE_COUNT`` at saturation
+``saturated_event_beats_clear``  an event at 0xFFFF wins over a clear    clear at saturation
+``lost_beat_unflagged``          a lost beat sets no status bit          ``STATUS.overrun_lost``
+===============================  ======================================  ================================
 
 The slicer error latency is held by an assertion in the bench (at most
 five cycles, measured two).
@@ -101,26 +171,39 @@ five cycles, measured two).
 
 The items below were not run or not reached:
 
-* saturation of the counters other than ``OVERRUN_COUNT``, which share its
-  code;
-* ``pcs_ready`` held low for ``4T`` cycles or more in release 1.0, after
+* stages 7 and 8 of the lane for survivor 10. The proof ``lane`` reaches
+  stage 6, and that stages 7 and 8 form ``out_llr`` from stage 6 alone is
+  argued (testbench README, section 4.1.1). No proof of that step closed
+  within 15 minutes. The connection of the estimators, the point FIFO and
+  the lanes at the top level is read, not checked by a tool;
+* the proofs ``ring_order`` and ``counters`` with ``scan_en`` high, where
+  their claims do not hold;
+* the worst case from which section 9.5 derives the end of backlog drops.
+  The bench reaches eight waiting frames at ``r``, not nine, and the last
+  drop came at ``r + 1823`` against ``r + 19T = r + 7296``;
+* a decoder that keeps the decoder rule with every slot owed. It stops
+  taking LLR frames during a stall, so later frames drop for a busy buffer;
+  the sequences that need every slot owed make it lose its decoded frames;
+* a ``STATUS`` write in the cycle of any event but a backlog drop, and a
+  ``COMMAND.clear`` in the cycle of an erasure or a long decoded frame at
+  0xFFFF. The clears that meet admissions and expiries rest on the bench's
+  latency of one edge, which the specification does not state;
+* the frames between a lost beat and the next core reset, which the
+  specification leaves open;
+* a decoded frame whose first beat is taken within 4 cycles after LLR beat
+  31 of its slot, which section 9.3 lets the design resolve or consume. The
+  bench resolves it, and its keeping-decoder run fails at 1.15 GHz with
+  ``+backlog_stall=3032`` and ``3400``, stall lengths outside the runs;
+* in release 1.0, ``pcs_ready`` held low for ``4T`` cycles or more, after
   which its specification leaves the labels open. Run 10 records what the
-  1.0 RTL does then; release 1.1 specifies it and its bench checks it;
-* in release 1.1, ``BACKLOG_COUNT`` at saturation, a ``COMMAND.clear`` or
-  ``STATUS`` write in the cycle of a backlog drop, and the end of backlog
-  drops at ``19T`` or ``22T``, which is derived only;
+  1.0 RTL does then;
 * the point at which an expired frame's labels turn to 0, which the ports
   cannot bound, so the bench accepts any even point;
-* a beat lost behind 127 erased beats, whose outcome the specification
-  leaves open until a core reset;
-* three mutants that sign-off's bench does not catch. Survivor 10 is
-  proved unobservable with one step argued by hand, survivor 93 is proved
-  only under the ring order of completions, which is not proved, and
-  survivor 105 is caught only by the bank contents bench, which reads
-  inside the design and runs outside sign-off (testbench README, section
-  4.1);
+* survivor 105, caught only by the bank contents bench, which reads inside
+  the design and runs outside sign-off (testbench README, section 4.1);
 * the DSQ128 labeling of the specification against the table of IEEE Std
   802.3, Clause 55, of which no copy was at hand. The integration notes,
   section 8, give the check that chip integration must make;
-* the simulations of the scan and four-state checks use the kit's RVT
-  models for every flavour, since the kit ships RVT Verilog only.
+* the simulations of the scan and four-state checks and of the random
+  starts of the routed netlists use the kit's RVT models for every
+  flavour, since the kit ships RVT Verilog only.
