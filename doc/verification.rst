@@ -99,8 +99,9 @@ The sequences that need every slot owed make that decoder lose its
 decoded frames until ``pcs_ready`` rises for good, and its own-label check
 then judges the frames of the recovery alone.
 
-The sign-off bench keeps its twelve runs. Their time in the Verilator
-build rose from about 9 s to 12.7 s, within sign-off's 40 s.
+The sign-off bench keeps its twelve runs. Sign-off's bench check timed
+them at 10.1 s together in run 13, against 7.1 s in run 12 and a limit
+of 40 s.
 
 3. Own scripts
 ==============

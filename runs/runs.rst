@@ -12,7 +12,9 @@ same result, and run 09 is release 1.0, built the same way at the release
 bars, with the views of both databases. Run 10 records release 1.0 under
 the PCS stalls that release 1.1 specifies, run 11 is the functional ECO
 of release 1.1 on the 1.2 GHz database, with its sign-off, and run 12 is
-release 1.1, built by ``make release`` from a clean clone.
+release 1.1, built by ``make release`` from a clean clone. Run 13 is the
+verification of release 1.2 with the sign-off of the release 1.1 database
+under the new bench.
 
 ===  ========================  ==========  ========  =====  ========  ========  =====  ========  ====================
 Run  What                      Stage       WNS, ps   TNS    Hold, ps  Overflow  DRC    Area um2  Verdict
@@ -41,4 +43,7 @@ Run  What                      Stage       WNS, ps   TNS    Hold, ps  Overflow  
      release                   views       +26.6,           +9.7                                 three, release bars
                                            +26.6 at
                                            833.3
+13   release 1.2               bench,      +26.6 at  0      +9.7      0         0      22,042    SIGNOFF PASS, one
+     verification              proofs,     833.3                                                 fault of the
+                               GDS                                                               specification
 ===  ========================  ==========  ========  =====  ========  ========  =====  ========  ====================
