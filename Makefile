@@ -65,8 +65,7 @@ include tools/eco2.mk
 all: gds
 
 ci: place check-floorplan test-floorplan-check vt-share test-vt-share early equiv test-pin-order random-start \
-    prove-survivors test-prove-survivors prove-survivors-eco2 test-prove-survivors-eco2 bank-image test-bank-image \
-    eco2-rtl-equiv stall-runs test-bench-checks
+    prove-all bank-image test-bank-image eco2-rtl-equiv stall-runs test-bench-checks
 
 # ============================================================================
 # Stage keys
@@ -501,7 +500,7 @@ function:
 
 PROOF_DIR := $(BUILD)/proofs
 
-.PHONY: prove-survivors test-prove-survivors prove-survivors-eco2 test-prove-survivors-eco2
+.PHONY: prove-survivors test-prove-survivors prove-survivors-eco2 test-prove-survivors-eco2 prove-all
 
 # Survivor proofs, ring order and counters, four side by side
 prove-survivors:
@@ -517,6 +516,11 @@ prove-survivors-eco2: $(ECO2_SRC)/patched
 
 test-prove-survivors-eco2: $(ECO2_SRC)/patched
 	python3 tests/proofs/prove.py --out $(PROOF_DIR)_eco2 --rtl $(ECO2_SRC)/rtl --control --jobs 4
+
+# The four targets above in one pool of eight, for the continuous
+# integration
+prove-all: $(ECO2_SRC)/patched
+	python3 tests/proofs/prove.py --out $(PROOF_DIR) --rtl rtl --also $(PROOF_DIR)_eco2 $(ECO2_SRC)/rtl --both --jobs 8
 
 include tools/mutants.mk
 

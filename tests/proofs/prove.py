@@ -152,6 +152,7 @@ def abc_check(model, engine, log):
 
 def prove(name, out, rtl):
     spec = PROOFS[name]
+    shown = name if rtl == "rtl" else f"{name} on {rtl}"
     folder = out / name
     mutant = spec["survivor"]
     model = build_model(name, spec, mutant, folder, rtl, [])
@@ -163,22 +164,23 @@ def prove(name, out, rtl):
         start = time.monotonic()
         failed = run(["yosys", "-p", model], log) != 0
         seconds = time.monotonic() - start
-        print(f"{'FAIL' if failed else 'PASS'} {name}: {'not proved' if failed else 'proved (SAT, every input)'}, "
+        print(f"{'FAIL' if failed else 'PASS'} {shown}: {'not proved' if failed else 'proved (SAT, every input)'}, "
               f"{seconds:.0f} s")
         return not failed
 
     failed, proved, seconds = abc_check(model, ENGINES[spec["engine"]], folder / "abc.log")
     if not proved:
-        print(f"FAIL {name}: not proved, see {folder / 'abc.log'}")
+        print(f"FAIL {shown}: not proved, see {folder / 'abc.log'}")
         return False
     condition = f", assuming {spec['assumption']}" if spec.get("assumption") else ""
-    print(f"PASS {name}: proved ({spec['engine']}{', mutant ' + mutant if mutant else ''}){condition}, {seconds:.0f} s")
+    print(f"PASS {shown}: proved ({spec['engine']}{', mutant ' + mutant if mutant else ''}){condition}, {seconds:.0f} s")
     return True
 
 
 def control(name, out, rtl):
     """Each control of a proof must make it fail."""
     spec = PROOFS[name]
+    shown = name if rtl == "rtl" else f"{name} on {rtl}"
     results = []
     for number, entry in enumerate(spec["controls"]):
         folder = out / f"{name}_control{'_' + str(number) if number else ''}"
@@ -190,7 +192,7 @@ def control(name, out, rtl):
         if spec["engine"] == "sat":
             log = folder / "sat.log"
             ok = run(["yosys", "-p", model], log) != 0 and "proof did fail" in log.read_text()
-            print(f"{'PASS' if ok else 'FAIL'} {name}: {'fails' if ok else 'does not fail'} with {what}, see {log}")
+            print(f"{'PASS' if ok else 'FAIL'} {shown}: {'fails' if ok else 'does not fail'} with {what}, see {log}")
             results.append(ok)
             continue
 
@@ -199,7 +201,7 @@ def control(name, out, rtl):
         if entry.get("step"):
             _, proved, _ = abc_check(model, ENGINES[spec["engine"]], folder / "abc.log")
             ok = not proved
-            print(f"{'PASS' if ok else 'FAIL'} {name}: {'induction step fails' if ok else 'proved'} with {what}, "
+            print(f"{'PASS' if ok else 'FAIL'} {shown}: {'induction step fails' if ok else 'proved'} with {what}, "
                   f"see {folder / 'abc.log'}")
             results.append(ok)
             continue
@@ -208,9 +210,9 @@ def control(name, out, rtl):
         engine = f"orpos; bmc3 -F {CONTROL_DEPTH}" if bounded else ENGINES[spec["engine"]]
         failed, _, _ = abc_check(model, engine, folder / "abc.log")
         if failed:
-            print(f"PASS {name}: fails with {what} in frame {failed}")
+            print(f"PASS {shown}: fails with {what} in frame {failed}")
         else:
-            print(f"FAIL {name}: the proof did not fail with {what}, see {folder / 'abc.log'}")
+            print(f"FAIL {shown}: the proof did not fail with {what}, see {folder / 'abc.log'}")
         results.append(bool(failed))
     return all(results)
 
@@ -220,18 +222,26 @@ def main():
     parser.add_argument("proofs", nargs="*", default=list(PROOFS), help="proofs to run")
     parser.add_argument("--out", required=True, help="build folder")
     parser.add_argument("--rtl", default="rtl", help="RTL folder to read, rtl unless given")
+    parser.add_argument("--also", nargs=2, action="append", default=[], metavar=("OUT", "RTL"),
+                        help="another build folder and RTL folder, checked the same way")
     parser.add_argument("--control", action="store_true", help="run each proof with its controls, which must fail")
+    parser.add_argument("--both", action="store_true", help="run the proofs and then their controls")
     parser.add_argument("--jobs", type=int, default=1, help="proofs run side by side")
     args = parser.parse_args()
 
     unknown = [name for name in args.proofs if name not in PROOFS]
     if unknown:
         sys.exit(f"FAIL unknown proofs: {' '.join(unknown)}")
-    if not Path(args.rtl).is_dir():
-        sys.exit(f"FAIL RTL folder {args.rtl} not found")
-    check = control if args.control else prove
+    targets = [(args.out, args.rtl)] + [tuple(pair) for pair in args.also]
+    for _, rtl in targets:
+        if not Path(rtl).is_dir():
+            sys.exit(f"FAIL RTL folder {rtl} not found")
+    checks = [prove, control] if args.both else [control] if args.control else [prove]
+    tasks = [(check, name, Path(out), rtl) for out, rtl in targets for check in checks for name in args.proofs]
+    # The longest proofs go first, so that the pool ends together
+    tasks.sort(key=lambda task: task[1] != "ring_order" and task[1] != "lane")
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-        results = list(pool.map(lambda name: check(name, Path(args.out), args.rtl), args.proofs))
+        results = list(pool.map(lambda task: task[0](*task[1:]), tasks))
     sys.exit(0 if all(results) else 1)
 
 
