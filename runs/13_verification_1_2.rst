@@ -119,18 +119,18 @@ sign-off and CI). ``OVERRUN_COUNT`` saturates in the sign-off run
 Run      Counters                    Edges       Simulator   Clear at 0xFFFF meets
 =======  ==========================  ==========  ==========  ================================
 stale    ``STALE_COUNT``             66,591      5 s         an event in each of 8 edges
-drop     ``DROP_COUNT``              16,845,021  731 s       a drop at ``t0 + 1``
-backlog  ``BACKLOG_COUNT``           16,848,127  734 s       a backlog drop at ``t0 + 1``
-expired  ``FRAME_COUNT``,            16,845,013  1004 s      an expiry one edge after ``c``
+drop     ``DROP_COUNT``              16,845,021  728 s       a drop at ``t0 + 1``
+backlog  ``BACKLOG_COUNT``           16,848,127  707 s       a backlog drop at ``t0 + 1``
+expired  ``FRAME_COUNT``,            16,845,013  859 s       an expiry one edge after ``c``
          ``EXPIRED_COUNT``
-short    ``FRAME_COUNT``,            20,991,157  1139 s      three one-beat frames in a row
+short    ``FRAME_COUNT``,            20,991,157  1001 s      three one-beat frames in a row
          ``SHORT_COUNT``
-long     ``FRAME_COUNT``,            20,989,855  1180 s      an admission one edge after
+long     ``FRAME_COUNT``,            20,989,855  765 s       an admission one edge after
          ``LONG_COUNT``                                      ``t0``
 =======  ==========================  ==========  ==========  ================================
 
-The times are of the four-state simulator with three or four runs at
-once. The specification gives the edge at which a count changes for
+The times are of the four-state simulator with four runs at once on the
+final bench; ``make saturation`` took 24 min 33 s. The specification gives the edge at which a count changes for
 drops and backlog drops alone. The clears that meet admissions and
 expiries rest on the bench's latency of one edge, and ``LONG_COUNT`` and
 ``OVERRUN_COUNT`` are cleared at 0xFFFF away from their events. The
