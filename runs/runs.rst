@@ -14,7 +14,8 @@ the PCS stalls that release 1.1 specifies, run 11 is the functional ECO
 of release 1.1 on the 1.2 GHz database, with its sign-off, and run 12 is
 release 1.1, built by ``make release`` from a clean clone. Run 13 is the
 verification of release 1.2 with the sign-off of the release 1.1 database
-under the new bench.
+under the new bench, and run 14 is release 1.2, built by ``make release``
+from a clean clone.
 
 ===  ========================  ==========  ========  =====  ========  ========  =====  ========  ====================
 Run  What                      Stage       WNS, ps   TNS    Hold, ps  Overflow  DRC    Area um2  Verdict
@@ -46,4 +47,8 @@ Run  What                      Stage       WNS, ps   TNS    Hold, ps  Overflow  
 13   release 1.2               bench,      +26.6 at  0      +9.7      0         0      22,042    SIGNOFF PASS, one
      verification              proofs,     833.3                                                 fault of the
                                GDS                                                               specification
+14   release 1.2, make         GDS,        +62.8,    0      +9.6,     0         0      22,042    SIGNOFF PASS, all
+     release                   views       +26.6,           +9.7                                 three, release bars,
+                                           +26.6 at                                              equal to run 12
+                                           833.3
 ===  ========================  ==========  ========  =====  ========  ========  =====  ========  ====================
