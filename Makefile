@@ -484,15 +484,36 @@ clean:
 # Continuous integration
 # ============================================================================
 
-.PHONY: test model-test function
+.PHONY: test model-test function eco2-function-start eco2-function-wait
 
-test: model-test function eco2-function ci
+test: model-test eco2-function-start function ci eco2-function-wait
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
 
 function:
 	signoff run signoff/sdm.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# The function check of the release 1.1 copies runs in the background from
+# the start of the test, because the build of the release 1.2 bench keeps
+# one core busy for most of its run. eco2-function-wait prints its log and
+# fails if it failed or ended without an exit status.
+ECO2_FUNCTION := build/signoff/function_eco2
+
+eco2-function-start: $(ECO2_SRC)/patched
+	@mkdir -p build/signoff && rm -f $(ECO2_FUNCTION).status $(ECO2_FUNCTION).pid
+	@{ signoff run signoff/sdm_eco2.toml --only lock,design,bench,coverage,mutants --out $(ECO2_FUNCTION) \
+	    > $(ECO2_FUNCTION).log 2>&1; echo $$? > $(ECO2_FUNCTION).status; } < /dev/null > /dev/null 2>&1 & \
+	  echo $$! > $(ECO2_FUNCTION).pid
+	@echo "started: signoff run signoff/sdm_eco2.toml --only lock,design,bench,coverage,mutants in the background"
+
+eco2-function-wait:
+	@test -s $(ECO2_FUNCTION).pid || { echo "FAIL function check of sdm_eco2: it was not started"; exit 1; }
+	@while kill -0 $$(cat $(ECO2_FUNCTION).pid) 2> /dev/null; do sleep 5; done
+	@cat $(ECO2_FUNCTION).log
+	@test -s $(ECO2_FUNCTION).status || { echo "FAIL function check of sdm_eco2: no exit status"; exit 1; }
+	@test "$$(cat $(ECO2_FUNCTION).status)" = 0 || \
+	  { echo "FAIL function check of sdm_eco2: exit $$(cat $(ECO2_FUNCTION).status)"; exit 1; }
 
 # ============================================================================
 # Mutation survivors
