@@ -114,7 +114,6 @@ module sdm_resolver (
   logic       claim_open;
   logic       after_first;
   logic       after_live;
-  logic       after_gen;
   logic [1:0] after_slot;
   logic [5:0] after_beat;
   logic       starting_now;
@@ -124,18 +123,32 @@ module sdm_resolver (
   logic       mark_queue;
   logic       mark_work;
   logic       start_close;
+  logic       frame_unclaimed;
+  logic       after_unclaimed;
 
   assign claim_open = frame_claim & slot_open[claim_slot];
 
+  // A claim closes the decoded frame in progress only if no claim of its
+  // slot has come since its first beat was classed. A generation bit
+  // cannot tell, since it matches again after two claims.
+  always_ff @(posedge clk) begin
+    if (rst)
+      frame_unclaimed <= 1'b0;
+    else if (frame_claim && claim_slot == after_slot)
+      frame_unclaimed <= 1'b0;
+    else if (input_fresh && expect_first)
+      frame_unclaimed <= 1'b1;
+  end
+
   // Frame state once the beat classed at this edge, if any, is counted
-  assign after_first = input_fresh ? input_last : expect_first;
-  assign after_live  = input_fresh ? live_now : frame_live;
-  assign after_gen   = input_fresh ? gen_now : frame_gen;
-  assign after_slot  = input_fresh ? slot_now : frame_slot;
-  assign after_beat  = input_fresh ? beat_now + {5'd0, ~beat_now[5]} : frame_beat;
+  assign after_first     = input_fresh ? input_last : expect_first;
+  assign after_live      = input_fresh ? live_now : frame_live;
+  assign after_slot      = input_fresh ? slot_now : frame_slot;
+  assign after_beat      = input_fresh ? beat_now + {5'd0, ~beat_now[5]} : frame_beat;
+  assign after_unclaimed = (input_fresh & expect_first) | frame_unclaimed;
 
   assign starting_now = input_fresh & expect_first & input_tag == claim_slot;
-  assign close_frame  = claim_open & ~after_first & after_live & after_slot == claim_slot & after_gen == slot_gen[claim_slot];
+  assign close_frame  = claim_open & ~after_first & after_live & after_slot == claim_slot & after_unclaimed;
   assign pad_needed   = close_frame & ~after_beat[5];
 
   // The padding follows the youngest beat of the closed frame, wherever it is
@@ -369,6 +382,7 @@ module sdm_resolver (
       work_padding <= 1'b1;
       work_blank   <= 1'b1;
     end else if (extend) begin
+      work_pad     <= 1'b1;
       work_beat    <= work_beat + 5'd1;
       work_final   <= &work_beat[4:1];
       work_padding <= 1'b1;
