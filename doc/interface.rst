@@ -124,6 +124,32 @@ sets every counter to 0. ``COMMAND.slip`` discards the next beat
 while the core reset is active, and is the only core bit that can be read
 then.
 
+Each counter counts at the ``clk`` edge given in the table below, and its
+sticky bit is set at the same edge. Edge ``t0`` samples a frame's first
+beat into the input register, and edge ``c = t0 + 2`` is the claim of a
+slot by a new frame (Genesee-SDM specification, sections 8.3 and 9.4). A
+clear or a write of 1 that acts at that edge meets the event, with the
+outcome of section 3.3.
+
+=================  ================  ===================================================
+Counter            Sticky bit        Edge
+=================  ================  ===================================================
+``FRAME_COUNT``    \-                ``t0 + 1`` of the admitted frame
+``DROP_COUNT``     ``drop``          ``t0 + 1`` of the dropped frame
+``OVERRUN_COUNT``  ``overrun``       arrival of the erased beat, the second edge after
+                                     its input register edge (Genesee-SDM
+                                     specification, section 7.2)
+\-                 ``overrun_lost``  arrival of the lost beat
+``STALE_COUNT``    ``stale``         second edge after the first beat of the stale
+                                     decoded frame is accepted
+``SHORT_COUNT``    ``short``         second edge after the last beat of the short
+                                     decoded frame is accepted
+``LONG_COUNT``     ``long``          second edge after beat 31 of the long decoded frame
+                                     is accepted
+``EXPIRED_COUNT``  ``expired``       ``c + 1`` of the claim that expires the frame
+``BACKLOG_COUNT``  ``backlog``       ``t0 + 1`` of the dropped frame (release 1.1)
+=================  ================  ===================================================
+
 3.2 Responses
 -------------
 
@@ -169,8 +195,8 @@ transfer on the edge at which a reset is first sampled  discarded (inputs), not 
 claims its slot                                         section 9.4)
 decoded beat taken at the claim edge, while the         starts a new decoded frame
 expired frame's decoded frame is in progress
-first beat of a frame sampled at the edge at which the  the slot is still owed at that edge; the frame
-``pcs_last`` that ends its slot's debt is accepted      is dropped and counts in ``BACKLOG_COUNT``
+first beat of a frame sampled at the edge at which the  the slot is no longer owed at that edge; the
+``pcs_last`` that ends its slot's debt is accepted      frame is admitted if its buffer is free
 (release 1.1)
 buffer busy and slot owed at a frame's first beat       counts in ``DROP_COUNT`` only
 (release 1.1)

@@ -26,7 +26,8 @@ Symbol  Meaning                                                   Value
 T       frame period in ``clk`` cycles                            368 at 1.15 GHz, 384 at 1.2 GHz
 N       points in a frame                                         512
 LANES   demapper lanes                                            2
-q       point number within a frame                               0 to 511
+q       point number within a frame, ``4b + p`` for pair ``p``    0 to 511
+        of input beat ``b`` (0 to 127)
 p       pair number                                               0 to 3
 ======  ========================================================  =========
 
@@ -202,8 +203,8 @@ unsigned and holds the mean with 12 fraction bits. At each beat
 with the subtraction signed and the shift arithmetic (floor). ``k`` is the
 pair's time constant, 0 to 15, from ``NOISE_TC``. The value of ``k`` for a
 beat is the one sampled at the first beat of the frame that the beat falls
-in (section 8.2). A beat that a slip discards takes ``k`` of the last frame
-that started, or the default of ``NOISE_TC`` before frame 0. After a core reset ``A = 2^23``.
+in (section 8.2). A beat that a slip discards takes ``k`` as section 8.1
+gives. After a core reset ``A = 2^23``.
 
 5.2 Reciprocal table
 --------------------
@@ -408,7 +409,8 @@ The clip level ``L`` and the four time constants ``k`` are sampled from the
 configuration registers at the edge at which a frame's first beat is
 sampled into the input register. They hold for every beat and point of
 that frame. A write that lands during a frame takes effect from the next
-frame.
+frame. A write carried out (section 10) at the edge that samples a frame's
+first beat is not seen by that frame and takes effect from the next one.
 
 8.3 Admission
 -------------
@@ -435,8 +437,8 @@ the slot has been accepted by then.
 **Release 1.1.** A frame is admitted only if, in addition, the slot next in
 the ring is not owed (section 9.5). The slot is not owed at ``t0`` if it was
 never owed since reset, or if the ``pcs_last`` that ended its debt was
-accepted at an edge before ``t0``. A frame that finds its buffer free and
-its slot owed is dropped whole in the same way, but counts in
+accepted at ``t0`` or an edge before it. A frame that finds its buffer free
+and its slot owed is dropped whole in the same way, but counts in
 ``BACKLOG_COUNT`` and sets ``STATUS.backlog`` in place of ``DROP_COUNT`` and
 ``STATUS.drop``. A frame whose buffer is busy counts as a drop, whether or
 not its slot is owed, so each dropped frame counts in exactly one of the
@@ -560,10 +562,10 @@ holds no earlier frame when the first new LLR frame reaches it.
 
 A frame expires when a new frame takes its slot before the frame's
 ``pcs_last`` has been accepted (section 8.3). The new frame claims the slot
-at edge ``c = t0 + 2``. At that edge the expired frame counts in
-``EXPIRED_COUNT``, sets ``STATUS.expired`` and stops waiting. A decoded beat
-belongs to the expired frame's decoded frame only if it was accepted at an
-edge before ``c``.
+at edge ``c = t0 + 2``. At that edge the expired frame stops waiting. It
+counts in ``EXPIRED_COUNT`` and sets ``STATUS.expired`` at ``c + 1``. A
+decoded beat belongs to the expired frame's decoded frame only if it was
+accepted at an edge before ``c``.
 
 The expired frame still gives exactly 128 PCS beats, and its ``pcs_last``
 frees nothing. From the claim on, the resolver gives the frame's remaining
@@ -583,8 +585,18 @@ not started                            128 beats of labels 0. They follow the PC
                                        every other frame.
 started, no ``dec_bit_last`` yet       the beats of its accepted decoded beats, then beats of labels 0
                                        up to beat 127, with no beat of another frame between them
-ended                                  its 128 beats, in order, as section 9.3 gives them
+ended                                  its 128 beats, in order, with the labels that section 9.3 gives
+                                       up to an even point and 0 from there to point 511
 =====================================  ================================================================
+
+A decoded frame starts to be resolved at the edge at which the resolver
+takes up its first decoded beat. That edge comes at least two cycles after
+the beat is accepted, and no earlier than the last candidate read of the
+frame before, when at most three PCS beats of that frame are still to be
+accepted. The frame's first candidate read follows one edge later, or
+later while three PCS beats wait for the port, and its first PCS beat is
+offered at least five cycles after it starts. A blank frame claimed at an
+earlier edge goes first.
 
 If the expired frame's decoded frame has started and not ended, it is
 closed at ``c``. The next decoded beat starts a new decoded frame, which
@@ -738,26 +750,32 @@ queued for the B channel. That is the edge at which ``s_axi_bvalid`` rises,
 unless an earlier response is still waiting. Configuration registers change
 at that edge. Commands and ``STATUS`` clears act in the core at the next
 ``clk`` edge, so every read answered after the write sees their effect.
+A read is answered at the ``aclk`` edge at which its response is queued
+for the R channel, and takes its value at that edge. That is the edge at
+which ``s_axi_rvalid`` rises, unless an earlier response is still waiting.
 When a write and a read could both be carried out at one edge, the write
 is, and the read follows at the next ``aclk`` edge.
 
 11. Latencies
 =============
 
-The pipeline latencies in ``clk`` cycles are listed below.
+The pipeline latencies in ``clk`` cycles are listed below, with the
+condition under which each holds.
 
-============================================================================  ==========
-Path                                                                          Cycles
-============================================================================  ==========
-input register to ``err_data``                                                2
-input register to point FIFO entry                                            2
-input register to scale at the point FIFO                                     5
-input register to first lane registers of the beat, FIFO empty                6
-lane registers to lane output                                                 8
-input register of beat 127 to ``dec_llr_valid`` for beat 0, interleaver idle  21
-last decoded beat accepted to ``pcs_last`` accepted, ``pcs_ready`` high       35 at most
-``aclk`` edge of a command write to its action in the core                    1
-============================================================================  ==========
+==========================================================  =============================================  ==========
+Path                                                        Condition                                      Cycles
+==========================================================  =============================================  ==========
+input register to ``err_data``                                                                             2
+input register to point FIFO entry                                                                         2
+input register to scale at the point FIFO                                                                  5
+input register to first lane registers of the beat          FIFO empty                                     6
+lane registers to lane output                                                                              8
+input register of beat 127 to ``dec_llr_valid`` for beat 0  interleaver idle, that is every beat of        21
+                                                            earlier LLR frames accepted by the edge at
+                                                            which beat 127 is sampled
+last decoded beat accepted to ``pcs_last`` accepted         ``pcs_ready`` high                             35 at most
+``aclk`` edge of a command write to its action in the core                                                 1
+==========================================================  =============================================  ==========
 
 The latencies are the same with two and three lanes.
 

@@ -214,7 +214,7 @@ class SdmCore:
     # Equalizer beats
     # ------------------------------------------------------------------------
 
-    def beat(self, edge, samples, clip=15, noise_tc=0x6666, overrun=None):
+    def beat(self, edge, samples, clip=15, noise_tc=NOISE_TC_DEFAULT, overrun=None):
         """Take one beat of eight raw samples sampled at clk edge `edge`.
 
         clip and noise_tc are the configuration registers at that edge.
@@ -225,12 +225,11 @@ class SdmCore:
         result = BeatResult(errors, arithmetic.error_word(samples))
         scales = [arithmetic.scale(accumulator) for accumulator in self.accumulators]
 
-        # A discarded beat takes k of the last frame that started, or the default before frame 0
+        # A discarded beat takes k of the frame it falls in, or between frames and
+        # before frame 0 the configuration at its own edge
         if self.pending_slips:
             self.pending_slips -= 1
-            time_constants = self.frame_time_constants
-            if time_constants is None:
-                time_constants = _split_tc(NOISE_TC_DEFAULT)
+            time_constants = self.frame_time_constants if self.position else _split_tc(noise_tc)
             self._update_estimators(errors, time_constants)
             result.discarded = True
             return result
@@ -238,8 +237,9 @@ class SdmCore:
         # Frame start and admission
         if self.position == 0:
             self.frame_time_constants = _split_tc(noise_tc)
+            # A debt that ends at this edge no longer holds the slot, while a buffer freed here is still busy
             buffer_free = self.buffer_release[self.next_buffer] < edge
-            slot_owed = self.release == "1.1" and not self.debt_release[self.next_slot] < edge
+            slot_owed = self.release == "1.1" and self.debt_release[self.next_slot] > edge
             if buffer_free and not slot_owed:
                 result.expired = self._claim(self.next_slot, edge)
                 self.frame = Frame(self.frame_number, self.next_buffer, self.next_slot,

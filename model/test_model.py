@@ -571,8 +571,8 @@ def test_last_beat_up_to_claim_edge_leaves_slot_free(offset):
     assert core.counters["BACKLOG_COUNT"] == 0
 
 
-@pytest.mark.parametrize("offset, started", [(-1, "admitted"), (0, "backlog"), (1, "backlog")])
-def test_debt_must_end_before_start(offset, started):
+@pytest.mark.parametrize("offset, started", [(-1, "admitted"), (0, "admitted"), (1, "backlog")])
+def test_debt_must_end_by_start(offset, started):
     _, beats = frame_samples(11)
     core, edge = stalled_core("1.1", beats)
     start = edge + 3
