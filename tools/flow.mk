@@ -12,11 +12,11 @@ EQUIV_TOOL  := eqcheck
 # ============================================================================
 
 # $(call run_synth,FOLDER,CLOCK_PERIOD)
-# The RTL is copied first, so that the equivalence reference is built from
-# exactly the text that was synthesized.
+# The delivered RTL is copied first, so that the equivalence reference is
+# built from exactly the text that was synthesized.
 define run_synth
 	@rm -rf $(1)/rtl && mkdir -p $(1)
-	@cp --parents $(RTL_FILES) $(1)/
+	@cd $(SRC) && cp --parents $(RTL_FILES) $(CURDIR)/$(1)/
 	@echo "synthesis of sdm$(if $(2), at $(2) ps) in $(1)"
 	@SYNTH_OUT=$(1) SYNTH_TOP=sdm SYNTH_THREADS=$(THREADS) $(if $(2),SYNTH_CLK_PERIOD=$(2)) \
 	SYNTH_CELL_LIBS="$(SDM_SLOW_LIBS)" SYNTH_MACRO_LIBS="$(SDM_MACRO_LIBS)" \

@@ -61,10 +61,10 @@ test-four-state:
 RANDOM_START_SEEDS ?= 1 2 3
 RANDOM_START_RUNS  ?= workload core_reset
 RANDOM_START_DIR   ?= $(BUILD)/random_start
-RANDOM_START_SIM    = $(SIM_TOOL) sim $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) \
+RANDOM_START_SIM    = $(SIM_TOOL) sim $(SIM_MODELS) $(SRC_RTL) $(SRC_BENCH) --top $(BENCH_TOP) \
                         --threads $(SIM_THREADS) --seed 1 --two-state-module sdm
 
-random-start:
+random-start: $(SRC)/patched
 	@mkdir -p $(RANDOM_START_DIR)
 	@status=0; runs=0; \
 	for seed in $(RANDOM_START_SEEDS); do \
@@ -100,7 +100,7 @@ RANDOM_START_GATES = python3 scripts/bench_runs.py --models $(GATE_MODELS) --top
 # Long bench runs
 # ============================================================================
 
-# Runs of the release 1.1 bench that sign-off's bench time leaves out, on
+# Runs of the delivered bench that sign-off's bench time leaves out, on
 # the RTL, one thread each
 BENCH_RUN_SIM := $(SIM_TOOL) sim -f {files} --top {top} --threads 1 --seed 1 {args}
 
