@@ -46,26 +46,43 @@ export FLOW_HOME SDM_TECH_LEF SDM_CELL_LEFS SDM_MACRO_LEFS SDM_SLOW_LIBS SDM_FAS
 # Sources
 # ============================================================================
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FUNC  := constraints/sdm_func.sdc
-SDC_SHIFT := constraints/sdm_shift.sdc
-SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/sdm_environment.sdc /opt/signoff/sdc.tcl
-FLOW_TCL  := flow/common.tcl flow/settings.tcl
+RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_TOP   := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+SDC_FUNC    := constraints/sdm_func.sdc
+SDC_SHIFT   := constraints/sdm_shift.sdc
+SDC_FILES   := $(SDC_FUNC) $(SDC_SHIFT) constraints/sdm_environment.sdc /opt/signoff/sdc.tcl
+FLOW_TCL    := flow/common.tcl flow/settings.tcl
+
+# The delivered block is release 1.1. Its RTL and bench are copies of rtl/
+# and tb/ with the patches of eco/ applied, so that rtl/ and tb/ keep
+# release 1.0 as its own check runs it.
+SRC         := build/src
+SRC_PATCHES := eco/release_1_1.patch eco/release_1_2.patch eco/release_1_3.patch
+SRC_RTL      = $(addprefix $(SRC)/,$(RTL_FILES))
+SRC_BENCH    = $(addprefix $(SRC)/,$(BENCH_FILES))
+
+$(SRC)/patched: $(SRC_PATCHES) $(RTL_FILES) $(BENCH_FILES) tb/README.rst
+	@rm -rf $(SRC) && mkdir -p $(SRC)
+	@cp --parents $(RTL_FILES) $(BENCH_FILES) tb/README.rst $(SRC)/
+	for patch in $(SRC_PATCHES); do patch -d $(SRC) -p1 --quiet --no-backup-if-mismatch < $$patch; done
+	@touch $@
+
+sources: $(SRC)/patched
 
 include tools/flow.mk
 include tools/eco.mk
-include tools/eco2.mk
 
 
 .PHONY: test-vt-share
-.PHONY: all ci libs synth synth-eco-clock floorplan place cts route final gds equiv early \
-        check-floorplan test-floorplan-check vt-share timing picture clock-check signoff signoff-scripts \
-        lock-design design-files sim clean FORCE signoff-base
+.PHONY: all ci libs sources synth synth-eco-clock floorplan place cts route final gds equiv early \
+        check-floorplan test-floorplan-check vt-share vt-share-final timing picture clock-check signoff \
+        signoff-scripts lock-design design-files sim clean FORCE signoff-base
 
 all: gds
 
 ci: place check-floorplan test-floorplan-check vt-share test-vt-share early equiv test-pin-order random-start \
-    prove-all bank-image test-bank-image eco2-rtl-equiv stall-runs test-bench-checks
+    prove-all bank-image test-bank-image stall-runs test-bench-checks
 
 # ============================================================================
 # Stage keys
@@ -97,8 +114,8 @@ $(BUILD)/lib/%.lib: $(KIT_LIBS)/%.lib scripts/strip_liberty_power.py
 
 synth: $(BUILD)/synth/synth.v vt-share
 
-$(BUILD)/synth.key: design.json $(RTL_FILES) tools/synth.tcl tools/flow.mk $(SDC_FILES) $(SDM_MACRO_LIBS) FORCE
-	$(call update_key,$(SDM_DONT_USE) $(SDM_SLOW_LIBS))
+$(BUILD)/synth.key: $(SRC)/patched tools/synth.tcl tools/flow.mk $(SDC_FILES) $(SDM_MACRO_LIBS) FORCE
+	$(call update_key,$(SDM_DONT_USE) $(SDM_SLOW_LIBS) $(RTL_FILES) $(shell cat $(SRC_RTL) 2>/dev/null | sha256sum))
 
 $(BUILD)/synth/synth.v: $(BUILD)/synth.key
 	$(call run_synth,$(BUILD)/synth)
@@ -238,7 +255,7 @@ test-floorplan-check:
 early: $(BUILD)/3_place.odb $(SDM_MACRO_LIBS)
 	signoff run signoff/sdm.toml --early $(BUILD)/3_place.def
 
-lock-design:
+lock-design: $(SRC)/patched
 	signoff run signoff/sdm.toml --only lock,design
 
 equiv: $(BUILD)/3_place.odb
@@ -256,28 +273,21 @@ clock-check: $(BUILD)/6_final.odb $(BASE_EXTRACT)/parasitics/SS.spef
 
 # Sign-off's own extraction of each routed database. The ECO round, the
 # clock checks and the hand-off views all start from it.
-$(BASE_EXTRACT)/parasitics/SS.spef $(BASE_EXTRACT)/parasitics/FF.spef &: $(BUILD)/6_final.odb $(SDM_MACRO_LIBS)
+$(BASE_EXTRACT)/parasitics/SS.spef $(BASE_EXTRACT)/parasitics/FF.spef &: $(BUILD)/6_final.odb $(SRC)/patched \
+                                                                       $(SDM_MACRO_LIBS)
 	signoff run signoff/sdm.toml --only parasitics --out $(BASE_EXTRACT) > $(BUILD)/extract.log 2>&1 || \
 	  { cat $(BUILD)/extract.log; exit 1; }
 	@tail -2 $(BUILD)/extract.log
 
-$(ECO_EXTRACT)/parasitics/SS.spef $(ECO_EXTRACT)/parasitics/FF.spef &: $(ECO_BUILD)/7_eco.odb $(SDM_MACRO_LIBS)
+$(ECO_EXTRACT)/parasitics/SS.spef $(ECO_EXTRACT)/parasitics/FF.spef &: $(ECO_BUILD)/7_eco.odb $(SRC)/patched \
+                                                                     $(SDM_MACRO_LIBS)
 	signoff run signoff/sdm_eco.toml --only parasitics --out $(ECO_EXTRACT) > $(ECO_BUILD)/extract.log 2>&1 || \
 	  { cat $(ECO_BUILD)/extract.log; exit 1; }
 	@tail -2 $(ECO_BUILD)/extract.log
 
-ECO2_EXTRACT := $(ECO2_BUILD)/extract
-
-$(ECO2_EXTRACT)/parasitics/SS.spef $(ECO2_EXTRACT)/parasitics/FF.spef &: $(ECO2_BUILD)/8_eco.odb $(ECO2_SRC)/patched \
-                                                                       $(SDM_MACRO_LIBS)
-	signoff run signoff/sdm_eco2.toml --only parasitics --out $(ECO2_EXTRACT) > $(ECO2_BUILD)/extract.log 2>&1 || \
-	  { cat $(ECO2_BUILD)/extract.log; exit 1; }
-	@tail -2 $(ECO2_BUILD)/extract.log
-
-# The base, its own netlist checks, the ECO round on it, the ECO's sign-off
-# and checks, then the functional round of release 1.1 with its sign-off and
-# checks, in this order. One whole run goes at a time, about 20 minutes and
-# 5 GB each. Every part runs even where an earlier one
+# The base, its own netlist checks, the ECO round on it, then the ECO's
+# sign-off and checks, in this order. One whole run goes at a time, about
+# 20 minutes and 5 GB each. Every part runs even where an earlier one
 # failed, and the target then fails. No recipe calls make, so make -n only
 # prints the commands.
 ifneq ($(filter signoff release,$(MAKECMDGOALS)),)
@@ -288,167 +298,103 @@ endif
 NETLIST   := $(BUILD)/6_final.v
 CHECK_DIR := $(BUILD)/checks
 
-signoff: signoff-base signoff-scripts eco eco-signoff eco-signoff-scripts random-start-eco test-random-start-gates \
-         eco2 eco2-signoff eco2-signoff-scripts
+signoff: signoff-base signoff-scripts eco eco-signoff eco-signoff-scripts random-start-eco test-random-start-gates
 
-signoff-base: $(BUILD)/6_final.gds $(SDM_MACRO_LIBS)
+signoff-base: $(BUILD)/6_final.gds $(SRC)/patched $(SDM_MACRO_LIBS)
 	signoff run signoff/sdm.toml $(SIGNOFF_FLAGS)
 
-signoff-scripts: clock-check scan-shift test-scan-shift four-state test-four-state
+signoff-scripts: clock-check scan-shift test-scan-shift four-state test-four-state vt-share-final
 
-# ============================================================================
-# Release 1.1
-# ============================================================================
+# The SLVT share of each delivered database, on its routed netlist
+vt-share-final: $(BUILD)/6_final.odb
+	python3 scripts/check_vt_share.py --max-percent 35 $(BUILD)/6_final.v
 
-# The RTL and bench of release 1.0 stay as they are. Release 1.1 is a patch
-# that make applies to copies of them, which the functional round, its
-# sign-off and the continuous integration read.
-# Release 1.2 adds bench runs and leaves the RTL and databases of 1.1 as
-# they are, as a second patch on top of the first.
-ECO2_PATCHES := eco/release_1_1.patch eco/release_1_2.patch
+eco-signoff: $(SRC)/patched
+eco-signoff-scripts: eco-vt-share
 
-$(ECO2_SRC)/patched: $(ECO2_PATCHES) $(RTL_FILES) $(BENCH_FILES) tb/README.rst
-	@rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
-	@cp --parents $(RTL_FILES) $(BENCH_FILES) tb/README.rst $(ECO2_SRC)/
-	for patch in $(ECO2_PATCHES); do patch -d $(ECO2_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch; done
-	@touch $@
+eco-vt-share: $(ECO_BUILD)/7_eco.odb
+	python3 scripts/check_vt_share.py --max-percent 35 $(ECO_BUILD)/7_eco.v
 
-eco2-sources: $(ECO2_SRC)/patched
-
-# The registers, gates and macro pins whose inputs the patch changes, and
-# the edits that copy their new logic into the routed database
-$(ECO2_BUILD)/patch.key: $(BUILD)/synth/synth.v $(ECO2_BUILD)/synth/synth.v eco/functional_patch.py FORCE
-	$(call update_key,$(SDM_SLOW_LIBS))
-
-$(ECO2_BUILD)/patch.tcl: $(ECO2_BUILD)/patch.key
-	python3 eco/functional_patch.py --start $(BUILD)/synth/synth.v --synth $(ECO2_BUILD)/synth/synth.v \
-	  --liberty $(SDM_SLOW_LIBS) --lef $(SDM_CELL_LEFS) $(SDM_MACRO_LEFS) --sat '$(SAT_SOLVER)' --jobs 8 \
-	  --out $@ --summary $(ECO2_BUILD)/patch.json > $(ECO2_BUILD)/patch.log || { cat $(ECO2_BUILD)/patch.log; exit 1; }
-	@cat $(ECO2_BUILD)/patch.log
-
-# The frozen table of the round's sign-off lists exactly what the round
-# added to the tree and removed or moved, from its own account, and must
-# equal the committed table.
-ECO2_FROZEN := signoff/sdm_eco2.frozen.toml
-
-$(ECO2_BUILD)/frozen.toml: $(ECO2_BUILD)/8_eco.odb scripts/frozen_except.py
-	python3 scripts/frozen_except.py --patch $(ECO2_BUILD)/patch.json --cells $(ECO2_BUILD)/8_eco_cells.txt \
-	  --start $(ECO2_BUILD)/start.def --out $@
-
-eco2-frozen-check: $(ECO2_BUILD)/frozen.toml
-	@diff -u $(ECO2_FROZEN) $< > $<.diff || \
-	  { head -30 $<.diff; echo "FAIL frozen table: $(ECO2_FROZEN) differs from $<"; exit 1; }
-	@echo "PASS frozen table: $(ECO2_FROZEN) equals $<"
-
-eco2-signoff: $(ECO2_BUILD)/8_eco.gds $(ECO2_SRC)/patched eco2-frozen-check $(SDM_MACRO_LIBS)
-	signoff run signoff/sdm_eco2.toml $(SIGNOFF_FLAGS)
-
-eco2-signoff-scripts: eco2-clock-check eco2-scan-shift eco2-four-state random-start-eco2
-
-eco2-scan-shift eco2-four-state: NETLIST = $(ECO2_BUILD)/8_eco.v
-eco2-scan-shift eco2-four-state: CHECK_DIR = $(ECO2_BUILD)/checks
-
-eco2-scan-shift: $(ECO2_BUILD)/8_eco.odb
-	$(SCAN_SHIFT) --out $(CHECK_DIR)/scan_shift
-
-eco2-four-state: $(ECO2_BUILD)/8_eco.odb
-	$(FOUR_STATE) --out $(CHECK_DIR)/four_state
-
-eco2-clock-check: $(ECO2_BUILD)/8_eco.odb $(ECO2_EXTRACT)/parasitics/SS.spef
-	python3 scripts/check_clock.py --layout $(ECO2_BUILD)/8_eco.def --spef $(ECO2_EXTRACT)/parasitics/SS.spef \
-	  --out $(ECO2_BUILD)/clock --period $(ECO2_PERIOD) --bound clk=41.6 --bound aclk=83.3
-
-# Release 1.0 under the stalls that release 1.1 specifies: the patched
+# Release 1.0 under the stalls that release 1.1 specifies: the delivered
 # bench's stall run on the 1.0 RTL, in its observe mode, which prints what
 # differs from the new rule instead of failing
 STALL_RECORD := build/stall_record
+STALL_FILES   = $(SIM_MODELS) $(RTL_FILES) $(SRC_BENCH)
 
-STALL_FILES  = $(SIM_MODELS) $(RTL_FILES) $(addprefix $(ECO2_SRC)/,$(BENCH_FILES))
-
-stall-record: $(ECO2_SRC)/patched
+stall-record: $(SRC)/patched
 	@mkdir -p $(STALL_RECORD)
 	$(call run_sim,$(BENCH_TOP),$(STALL_FILES),+test=stalls +seed=4 +observe +period_ns=0.833333,1,$(STALL_RECORD)/at_833.log)
 	$(call run_sim,$(BENCH_TOP),$(STALL_FILES),+test=stalls +seed=4 +observe +period_ns=0.869565,1,$(STALL_RECORD)/at_870.log)
 	@grep -h "^OBSERVE" $(STALL_RECORD)/at_*.log | grep -v " rule: " | cut -c1-160
 
-# The round's new cells, highlighted over the routed database
-eco2-picture: $(ECO2_BUILD)/8_eco_changes.png
-
-$(ECO2_BUILD)/8_eco_changes.png: $(ECO2_BUILD)/8_eco.odb scripts/changes_picture.py
-	python3 scripts/changes_picture.py --def $(ECO2_BUILD)/8_eco.def --lef $(SDM_CELL_LEFS) $(SDM_MACRO_LEFS) \
-	  --prefix eco2_ --patch $(ECO2_BUILD)/patch.json --out $@
-
-# Function checks of release 1.1 on the patched copies, for the continuous
-# integration
-eco2-function: $(ECO2_SRC)/patched
-	signoff run signoff/sdm_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_eco2
-
 # ============================================================================
-# Release 1.2
+# Bench runs outside sign-off
 # ============================================================================
 
-# The bench from random register values on the routed netlists of both
-# 1.2 GHz databases, with the runs and seeds of random-start
+# The bench from random register values on the routed netlist of the
+# 1.2 GHz database, with the runs and seeds of random-start
 RANDOM_START_PERIOD := 0.833333
-ECO2_BENCH_FILES     = $(addprefix $(ECO2_SRC)/,$(BENCH_FILES))
 
 RANDOM_START_GATE_RUNS = $(foreach run,$(RANDOM_START_RUNS),--run '+test=$(run) +period_ns=$(RANDOM_START_PERIOD)')
 
-random-start-eco: $(ECO_BUILD)/7_eco.odb
-	$(RANDOM_START_GATES) --netlist $(ECO_BUILD)/7_eco.v --sources $(BENCH_FILES) $(RANDOM_START_GATE_RUNS) \
+random-start-eco: $(ECO_BUILD)/7_eco.odb $(SRC)/patched
+	$(RANDOM_START_GATES) --netlist $(ECO_BUILD)/7_eco.v --sources $(SRC_BENCH) $(RANDOM_START_GATE_RUNS) \
 	  --seeds $(RANDOM_START_SEEDS) --out $(ECO_BUILD)/random_start
 
-random-start-eco2: $(ECO2_BUILD)/8_eco.odb $(ECO2_SRC)/patched
-	$(RANDOM_START_GATES) --netlist $(ECO2_BUILD)/8_eco.v --sources $(ECO2_BENCH_FILES) $(RANDOM_START_GATE_RUNS) \
-	  --seeds $(RANDOM_START_SEEDS) --out $(ECO2_BUILD)/random_start
-
 # The same on a netlist whose pcs_valid register is held at one value
-test-random-start-gates: $(ECO_BUILD)/7_eco.odb
-	$(call expect_failure,$(RANDOM_START_GATES) --netlist $(ECO_BUILD)/7_eco.v --sources $(BENCH_FILES) \
+test-random-start-gates: $(ECO_BUILD)/7_eco.odb $(SRC)/patched
+	$(call expect_failure,$(RANDOM_START_GATES) --netlist $(ECO_BUILD)/7_eco.v --sources $(SRC_BENCH) \
 	  --run '+test=workload +period_ns=$(RANDOM_START_PERIOD)' --seeds 1 --out $(ECO_BUILD)/random_start_cut \
 	  --edits tests/cases/random_start_cut.edit,$(ECO_BUILD)/random_start_cut.log,^FAIL random start 1: .test=workload)
 
-# Runs of the release 1.2 bench outside sign-off, in the simulator, on the
-# patched copies
-BENCH_RUN_DIR    := build/bench_runs
-ECO2_SIM_SOURCES  = $(addprefix $(ECO2_SRC)/,$(RTL_FILES)) $(ECO2_BENCH_FILES)
-PERIOD_1_2GHZ    := 0.833333
-PERIOD_1_15GHZ   := 0.869565
+# Runs of the delivered bench that sign-off's bench time leaves out, in the
+# simulator
+BENCH_RUN_DIR  := build/bench_runs
+SRC_SOURCES     = $(SRC_RTL) $(SRC_BENCH)
+PERIOD_1_2GHZ  := 0.833333
+PERIOD_1_15GHZ := 0.869565
 
 # The long stalls with the decoder that keeps its frames, and sign-off's
 # stall run at the 1.15 GHz frame period, where the end of backlog drops is
 # 22T
-stall-runs: $(ECO2_SRC)/patched
-	$(BENCH_RUNS) --sources $(ECO2_SIM_SOURCES) --label "stall run" --jobs 3 --out $(BENCH_RUN_DIR)/stalls \
+stall-runs: $(SRC)/patched
+	$(BENCH_RUNS) --sources $(SRC_SOURCES) --label "stall run" --jobs 3 --out $(BENCH_RUN_DIR)/stalls \
 	  --run '+test=stalls +seed=4 +decoder=keep +period_ns=$(PERIOD_1_2GHZ)' \
 	  --run '+test=stalls +seed=4 +decoder=keep +period_ns=$(PERIOD_1_15GHZ)' \
 	  --run '+test=stalls +seed=4 +period_ns=$(PERIOD_1_15GHZ)'
 
-# Every counter to 0xFFFF through the ports, about 35 minutes with four
+# Every counter to 0xFFFF through the ports, about 25 minutes with four
 # runs at once
 SATURATION_RUNS := stale drop backlog expired short long
 
-saturation: $(ECO2_SRC)/patched
-	$(BENCH_RUNS) --sources $(ECO2_SIM_SOURCES) --label saturation --jobs 4 --timeout 7200 --out $(BENCH_RUN_DIR)/saturation \
+saturation: $(SRC)/patched
+	$(BENCH_RUNS) --sources $(SRC_SOURCES) --label saturation --jobs 4 --timeout 7200 --out $(BENCH_RUN_DIR)/saturation \
 	  $(foreach counter,$(SATURATION_RUNS),--run '+test=saturate +counter=$(counter) +period_ns=$(PERIOD_1_2GHZ)')
 
-# $(call bench_failure,NAME,MUTANT or -,PLUSARGS,PATTERN): the run must fail,
-# on a copy of the patched RTL with the mutant, for the reason given
+# $(call bench_failure,NAME,COPY,PLUSARGS,PATTERN): the run must fail for
+# the reason given, on a copy of the delivered RTL with the mutant COPY, on
+# that RTL as it is (-), on the release 1.0 RTL of rtl/ (rtl) or on that
+# RTL with a mutant (rtl+MUTANT)
 define bench_failure
-	@rm -rf $(BENCH_RUN_DIR)/failing/$(1)
-	@if [ "$(2)" != "-" ]; then python3 tests/proofs/mutate.py $(2) $(BENCH_RUN_DIR)/failing/$(1)/rtl --rtl $(ECO2_SRC)/rtl > /dev/null; \
-	 else mkdir -p $(BENCH_RUN_DIR)/failing/$(1)/rtl && cp $(ECO2_SRC)/rtl/*.sv $(BENCH_RUN_DIR)/failing/$(1)/rtl/; fi
-	$(call expect_failure,$(BENCH_RUNS) --sources $(addprefix $(BENCH_RUN_DIR)/failing/$(1)/,$(RTL_FILES)) $(ECO2_BENCH_FILES) \
+	@rm -rf $(BENCH_RUN_DIR)/failing/$(1) && mkdir -p $(BENCH_RUN_DIR)/failing/$(1)/rtl
+	@case "$(2)" in \
+	  -) cp $(SRC)/rtl/*.sv $(BENCH_RUN_DIR)/failing/$(1)/rtl/ ;; \
+	  rtl) cp rtl/*.sv $(BENCH_RUN_DIR)/failing/$(1)/rtl/ ;; \
+	  rtl+*) python3 tests/proofs/mutate.py $(patsubst rtl+%,%,$(2)) $(BENCH_RUN_DIR)/failing/$(1)/rtl --rtl rtl > /dev/null ;; \
+	  *) python3 tests/proofs/mutate.py $(2) $(BENCH_RUN_DIR)/failing/$(1)/rtl --rtl $(SRC)/rtl > /dev/null ;; \
+	esac
+	$(call expect_failure,$(BENCH_RUNS) --sources $(addprefix $(BENCH_RUN_DIR)/failing/$(1)/,$(RTL_FILES)) $(SRC_BENCH) \
 	  --label "bench check" --out $(BENCH_RUN_DIR)/failing/$(1)/run --run '$(3) +period_ns=$(PERIOD_1_2GHZ)',\
 	  $(BENCH_RUN_DIR)/failing/$(1).log,$(4))
 endef
 
-# The new checks of the release 1.2 bench, each on the bad input that it
-# must fail: the decoder advice of release 1.1 and slots that are never
-# owed in the own-label check, a late backlog drop bound, clears and status
-# writes that lose to a backlog drop, a counter that wraps or that a clear
-# at 0xFFFF does not reset, and a lost beat that sets no status bit
-test-bench-checks: $(ECO2_SRC)/patched
+# The bench's checks, each on the bad input that it must fail: the decoder
+# advice of release 1.1 and slots that are never owed in the own-label
+# check, a late backlog drop bound, clears and status writes that lose to a
+# backlog drop, a counter that wraps or that a clear at 0xFFFF does not
+# reset, a lost beat that sets no status bit, the resolver before its
+# mends, and release 1.0 behind a slow PCS port
+test-bench-checks: $(SRC)/patched
 	$(call bench_failure,decoder_advice,-,+test=stalls +seed=4 +decoder=drop_only,where its own is)
 	$(call bench_failure,owed_ignored,owed_ignored,+test=stalls +seed=4,never reach the PCS port)
 	$(call bench_failure,backlog_bound,-,+test=stalls +seed=4 +backlog_bound=4,at or after r \+ 4T)
@@ -457,20 +403,22 @@ test-bench-checks: $(ECO2_SRC)/patched
 	$(call bench_failure,counter_wrap,counter_wrap,+test=saturate +counter=stale,STALE_COUNT at saturation)
 	$(call bench_failure,saturated_event_beats_clear,saturated_event_beats_clear,+test=saturate +counter=stale,after the clear)
 	$(call bench_failure,lost_beat_unflagged,lost_beat_unflagged,+test=overrun,overrun_lost)
+	$(call bench_failure,claim_pad_unset,claim_pad_unset,+test=padding,PCS frame of [0-9]+ beats)
+	$(call bench_failure,claim_pad_unset_1_0,rtl+claim_pad_unset,+test=padding,PCS frame of [0-9]+ beats)
+	$(call bench_failure,close_by_generation,close_by_generation,+test=long_tail,frame [0-9]+ PCS beat [0-9]+: pcs_label)
+	$(call bench_failure,release_1_0_slow_port,rtl,+test=blank_order,frame [0-9]+ PCS beat [0-9]+: pcs_label)
 
 # ============================================================================
 # Simulation
 # ============================================================================
 
-BENCH_TOP   := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 SIM_MODELS  := sim/fakeram_256x128.sv sim/fakeregfile_32x46.sv $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_SEED    ?= 1
 SIM_ARGS    ?= +test=workload
 
-sim:
+sim: $(SRC)/patched
 	@mkdir -p $(BUILD)/sim
-	$(call run_sim,$(BENCH_TOP),$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),$(SIM_ARGS),$(SIM_SEED),$(BUILD)/sim/sim.log)
+	$(call run_sim,$(BENCH_TOP),$(SIM_MODELS) $(SRC_RTL) $(SRC_BENCH),$(SIM_ARGS),$(SIM_SEED),$(BUILD)/sim/sim.log)
 
 design-files:
 	python3 scripts/check_design_files.py design.json rtl
@@ -484,36 +432,40 @@ clean:
 # Continuous integration
 # ============================================================================
 
-.PHONY: test model-test function eco2-function-start eco2-function-wait
+.PHONY: test model-test function function-1-0 function-start function-wait
 
-test: model-test eco2-function-start function ci eco2-function-wait
+test: model-test function-start function-1-0 ci function-wait
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
 
-function:
+# Function checks of the delivered RTL, and of release 1.0 in rtl/ and tb/
+function: $(SRC)/patched
 	signoff run signoff/sdm.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# The function check of the release 1.1 copies runs in the background from
-# the start of the test, because the build of the release 1.2 bench keeps
-# one core busy for most of its run. eco2-function-wait prints its log and
-# fails if it failed or ended without an exit status.
-ECO2_FUNCTION := build/signoff/function_eco2
+function-1-0:
+	signoff run signoff/sdm_1_0.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_1_0
 
-eco2-function-start: $(ECO2_SRC)/patched
-	@mkdir -p build/signoff && rm -f $(ECO2_FUNCTION).status $(ECO2_FUNCTION).pid
-	@{ signoff run signoff/sdm_eco2.toml --only lock,design,bench,coverage,mutants --out $(ECO2_FUNCTION) \
-	    > $(ECO2_FUNCTION).log 2>&1; echo $$? > $(ECO2_FUNCTION).status; } < /dev/null > /dev/null 2>&1 & \
-	  echo $$! > $(ECO2_FUNCTION).pid
-	@echo "started: signoff run signoff/sdm_eco2.toml --only lock,design,bench,coverage,mutants in the background"
+# The function check of the delivered RTL runs in the background from the
+# start of the test, because the build of its bench keeps one core busy
+# for most of its run. function-wait prints its log and fails if it failed
+# or ended without an exit status.
+FUNCTION := build/signoff/function
 
-eco2-function-wait:
-	@test -s $(ECO2_FUNCTION).pid || { echo "FAIL function check of sdm_eco2: it was not started"; exit 1; }
-	@while kill -0 $$(cat $(ECO2_FUNCTION).pid) 2> /dev/null; do sleep 5; done
-	@cat $(ECO2_FUNCTION).log
-	@test -s $(ECO2_FUNCTION).status || { echo "FAIL function check of sdm_eco2: no exit status"; exit 1; }
-	@test "$$(cat $(ECO2_FUNCTION).status)" = 0 || \
-	  { echo "FAIL function check of sdm_eco2: exit $$(cat $(ECO2_FUNCTION).status)"; exit 1; }
+function-start: $(SRC)/patched
+	@mkdir -p build/signoff && rm -f $(FUNCTION).status $(FUNCTION).pid
+	@{ signoff run signoff/sdm.toml --only lock,design,bench,coverage,mutants --out $(FUNCTION) \
+	    > $(FUNCTION).log 2>&1; echo $$? > $(FUNCTION).status; } < /dev/null > /dev/null 2>&1 & \
+	  echo $$! > $(FUNCTION).pid
+	@echo "started: signoff run signoff/sdm.toml --only lock,design,bench,coverage,mutants in the background"
+
+function-wait:
+	@test -s $(FUNCTION).pid || { echo "FAIL function check of sdm: it was not started"; exit 1; }
+	@while kill -0 $$(cat $(FUNCTION).pid) 2> /dev/null; do sleep 5; done
+	@cat $(FUNCTION).log
+	@test -s $(FUNCTION).status || { echo "FAIL function check of sdm: no exit status"; exit 1; }
+	@test "$$(cat $(FUNCTION).status)" = 0 || \
+	  { echo "FAIL function check of sdm: exit $$(cat $(FUNCTION).status)"; exit 1; }
 
 # ============================================================================
 # Mutation survivors
@@ -521,7 +473,7 @@ eco2-function-wait:
 
 PROOF_DIR := $(BUILD)/proofs
 
-.PHONY: prove-survivors test-prove-survivors prove-survivors-eco2 test-prove-survivors-eco2 prove-all
+.PHONY: prove-survivors test-prove-survivors prove-survivors-1-1 test-prove-survivors-1-1 prove-all
 
 # Survivor proofs, ring order and counters, four side by side
 prove-survivors:
@@ -531,17 +483,17 @@ prove-survivors:
 test-prove-survivors:
 	python3 tests/proofs/prove.py --out $(PROOF_DIR) --rtl rtl --control --jobs 4
 
-# The same on the patched copies of release 1.1
-prove-survivors-eco2: $(ECO2_SRC)/patched
-	python3 tests/proofs/prove.py --out $(PROOF_DIR)_eco2 --rtl $(ECO2_SRC)/rtl --jobs 4
+# The same on the delivered RTL of release 1.1
+prove-survivors-1-1: $(SRC)/patched
+	python3 tests/proofs/prove.py --out $(PROOF_DIR)_1_1 --rtl $(SRC)/rtl --jobs 4
 
-test-prove-survivors-eco2: $(ECO2_SRC)/patched
-	python3 tests/proofs/prove.py --out $(PROOF_DIR)_eco2 --rtl $(ECO2_SRC)/rtl --control --jobs 4
+test-prove-survivors-1-1: $(SRC)/patched
+	python3 tests/proofs/prove.py --out $(PROOF_DIR)_1_1 --rtl $(SRC)/rtl --control --jobs 4
 
 # The four targets above in one pool of eight, for the continuous
 # integration
-prove-all: $(ECO2_SRC)/patched
-	python3 tests/proofs/prove.py --out $(PROOF_DIR) --rtl rtl --also $(PROOF_DIR)_eco2 $(ECO2_SRC)/rtl --both --jobs 8
+prove-all: $(SRC)/patched
+	python3 tests/proofs/prove.py --out $(PROOF_DIR) --rtl rtl --also $(PROOF_DIR)_1_1 $(SRC)/rtl --both --jobs 8
 
 include tools/mutants.mk
 
@@ -550,9 +502,7 @@ include tools/mutants.mk
 # ============================================================================
 
 .PHONY: pin-order pin-order-check test-pin-order views release
-.PHONY: random-start-eco random-start-eco2 test-random-start-gates stall-runs saturation test-bench-checks
-.PHONY: stall-record eco2-picture eco2-sources eco2-frozen-check eco2-signoff eco2-signoff-scripts eco2-scan-shift eco2-four-state \
-        eco2-clock-check eco2-function
+.PHONY: random-start-eco test-random-start-gates stall-runs saturation test-bench-checks stall-record eco-vt-share
 
 # Both sign-offs at the release bars with their checks, then the views of
 # both databases and the pin order checked against the committed document
@@ -571,9 +521,8 @@ PIN_ORDER := build/pin_order.rst
 
 pin-order: $(PIN_ORDER)
 
-$(PIN_ORDER): $(BUILD)/6_final.odb $(ECO_BUILD)/7_eco.odb $(ECO2_BUILD)/8_eco.odb scripts/pin_order.py
-	python3 scripts/pin_order.py --def $(BUILD)/6_final.def --def $(ECO_BUILD)/7_eco.def --def $(ECO2_BUILD)/8_eco.def \
-	  --out $@
+$(PIN_ORDER): $(BUILD)/6_final.odb $(ECO_BUILD)/7_eco.odb scripts/pin_order.py
+	python3 scripts/pin_order.py --def $(BUILD)/6_final.def --def $(ECO_BUILD)/7_eco.def --out $@
 
 pin-order-check: $(PIN_ORDER)
 	@diff -u doc/pin_order.rst $(PIN_ORDER) > $(PIN_ORDER).diff || \
@@ -604,7 +553,7 @@ test-pin-order:
 # parasitics at SS and FF, and a timing view of each corner. Every corner
 # is timed in a session of its own, because with both loaded the fast view
 # takes the slow clock-to-output.
-views: $(VIEWS)/sdm/MANIFEST $(VIEWS)/sdm_eco/MANIFEST $(VIEWS)/sdm_eco2/MANIFEST
+views: $(VIEWS)/sdm/MANIFEST $(VIEWS)/sdm_eco/MANIFEST
 
 # $(call write_views,LAYOUT,STAGE_DIR,STAGE,FOLDER,PARASITICS,TITLE,VARIABLES)
 define write_views
@@ -633,8 +582,3 @@ $(VIEWS)/sdm_eco/MANIFEST: $(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/7_eco.gds $(ECO_E
                            $(ECO_EXTRACT)/parasitics/FF.spef flow/views.tcl $(FLOW_TCL) $(SDC_FILES)
 	$(call write_views,eco_layout,$(ECO_BUILD),7_eco,$(@D),$(ECO_EXTRACT)/parasitics,sdm at 1.2 GHz after the ECO,\
 	  SDM_CLK_PERIOD=$(ECO_PERIOD))
-
-$(VIEWS)/sdm_eco2/MANIFEST: $(ECO2_BUILD)/8_eco.odb $(ECO2_BUILD)/8_eco.gds $(ECO2_EXTRACT)/parasitics/SS.spef \
-                            $(ECO2_EXTRACT)/parasitics/FF.spef flow/views.tcl $(FLOW_TCL) $(SDC_FILES)
-	$(call write_views,eco2_layout,$(ECO2_BUILD),8_eco,$(@D),$(ECO2_EXTRACT)/parasitics,\
-	  sdm release 1.1 at 1.2 GHz after the functional ECO,SDM_CLK_PERIOD=$(ECO2_PERIOD))

@@ -1,24 +1,24 @@
 {
   "top": "sdm",
   "files": [
-    "rtl/sdm_axi_regs.sv",
-    "rtl/sdm_cand_ram.sv",
-    "rtl/sdm_cand_store.sv",
-    "rtl/sdm_clock_gate.sv",
-    "rtl/sdm_frame_ctrl.sv",
-    "rtl/sdm_input.sv",
-    "rtl/sdm_interleaver.sv",
-    "rtl/sdm_lane.sv",
-    "rtl/sdm_llr_bank.sv",
-    "rtl/sdm_noise_est.sv",
-    "rtl/sdm_point_fifo.sv",
-    "rtl/sdm_reset_sync.sv",
-    "rtl/sdm_resolver.sv",
-    "rtl/sdm_skid_buffer.sv",
-    "rtl/sdm_slicer.sv",
-    "rtl/sdm_store_skid.sv",
-    "rtl/sdm_toggle_pulse.sv",
-    "rtl/sdm.sv"
+    "build/src/rtl/sdm_axi_regs.sv",
+    "build/src/rtl/sdm_cand_ram.sv",
+    "build/src/rtl/sdm_cand_store.sv",
+    "build/src/rtl/sdm_clock_gate.sv",
+    "build/src/rtl/sdm_frame_ctrl.sv",
+    "build/src/rtl/sdm_input.sv",
+    "build/src/rtl/sdm_interleaver.sv",
+    "build/src/rtl/sdm_lane.sv",
+    "build/src/rtl/sdm_llr_bank.sv",
+    "build/src/rtl/sdm_noise_est.sv",
+    "build/src/rtl/sdm_point_fifo.sv",
+    "build/src/rtl/sdm_reset_sync.sv",
+    "build/src/rtl/sdm_resolver.sv",
+    "build/src/rtl/sdm_skid_buffer.sv",
+    "build/src/rtl/sdm_slicer.sv",
+    "build/src/rtl/sdm_store_skid.sv",
+    "build/src/rtl/sdm_toggle_pulse.sv",
+    "build/src/rtl/sdm.sv"
   ],
   "inc": [],
   "clocks": [
@@ -31,13 +31,13 @@
   ],
   "bench": {
     "top": "sdm_tb",
-    "files": ["tb/sdm_tb_pkg.sv", "tb/sdm_tb.sv"],
+    "files": ["build/src/tb/sdm_tb_pkg.sv", "build/src/tb/sdm_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=spare", "+test=stalls +seed=3", "+test=stalls +seed=4", "+test=allowance", "+test=decoder_errors",
                  "+test=core_reset", "+test=axi_reset", "+test=slicer_edges", "+test=overrun", "+test=expiry",
-                 "+test=reset_ports"]
+                 "+test=reset_ports", "+test=padding", "+test=long_tail", "+test=blank_order"]
   },
   "spec": "doc/spec.rst",
   "model": "model/sdm_model.py",

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 include = "signoff/sdm.limits.toml"
-design = "design.json"
+design = "designs/sdm.json"
 
 # aclk is clk divided by two outside the block, with aligned rising edges.
 related_clocks = [["clk", "aclk"]]

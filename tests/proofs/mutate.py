@@ -97,6 +97,18 @@ MUTANTS = {
         "  assign lost_event = lose;\n",
         "  assign lost_event = 1'b0;\n",
     ),
+    # The resolver before its two mends, each failing a run of the release
+    # 1.3 bench
+    "claim_pad_unset": (
+        "sdm_resolver.sv",
+        "      work_pad     <= 1'b1;\n      work_beat    <= work_beat + 5'd1;\n",
+        "      work_beat    <= work_beat + 5'd1;\n",
+    ),
+    "close_by_generation": (
+        "sdm_resolver.sv",
+        "after_slot == claim_slot & after_unclaimed;\n",
+        "after_slot == claim_slot & (input_fresh ? gen_now : frame_gen) == slot_gen[claim_slot];\n",
+    ),
 }
 
 ASSERTION = re.compile(r"^\s*assert property .*;\n", re.M)

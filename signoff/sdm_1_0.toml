@@ -1,19 +1,12 @@
 # ----------------------------------------------------------------------------
-# sdm_eco2.toml: sign-off of release 1.1, the functional ECO at 1.2 GHz
+# sdm_1_0.toml: function checks of release 1.0 in rtl/ and tb/
 # ----------------------------------------------------------------------------
 
-include = ["signoff/sdm.limits.toml", "signoff/sdm_eco2.frozen.toml"]
-design = "designs/sdm_eco2.json"
+include = "signoff/sdm.limits.toml"
+design = "design.json"
 
 # aclk is clk divided by two outside the block, with aligned rising edges.
 related_clocks = [["clk", "aclk"]]
-
-# The patched RTL resynthesized as the base was, and the routed database of
-# the functional round
-[files]
-synth = "build/sdm_eco2/synth/synth.v"
-def   = "build/sdm_eco2/8_eco.def"
-gds   = "build/sdm_eco2/8_eco.gds"
 
 # ============================================================================
 # Modes
@@ -22,19 +15,10 @@ gds   = "build/sdm_eco2/8_eco.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/sdm_func.sdc"]
-vars = { clk_period = "833.333" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/sdm_shift.sdc"]
-
-# ============================================================================
-# Target
-# ============================================================================
-
-[[goal]]
-figure = "period_ns"
-max    = 0.833334
 
 # ============================================================================
 # Macros
@@ -60,7 +44,9 @@ model = ["sim/fakeregfile_32x46.sv"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flops become scan flops after the floorplan and are stitched into chains after global placement; the round's new flops join the chains of their clocks"
+reason = "flops become scan flops after the floorplan and are stitched into chains after global placement"
+
+# ============================================================================
 # Unread inputs
 # ============================================================================
 
