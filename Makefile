@@ -272,15 +272,17 @@ clock-check: $(BUILD)/6_final.odb $(BASE_EXTRACT)/parasitics/SS.spef
 # ============================================================================
 
 # Sign-off's own extraction of each routed database. The ECO round, the
-# clock checks and the hand-off views all start from it.
-$(BASE_EXTRACT)/parasitics/SS.spef $(BASE_EXTRACT)/parasitics/FF.spef &: $(BUILD)/6_final.odb $(SRC)/patched \
-                                                                       $(SDM_MACRO_LIBS)
+# clock checks and the hand-off views all start from it. The design
+# description names the patched copies, which must exist, but a new bench
+# patch changes no layout.
+$(BASE_EXTRACT)/parasitics/SS.spef $(BASE_EXTRACT)/parasitics/FF.spef &: $(BUILD)/6_final.odb $(SDM_MACRO_LIBS) \
+                                                                       | $(SRC)/patched
 	signoff run signoff/sdm.toml --only parasitics --out $(BASE_EXTRACT) > $(BUILD)/extract.log 2>&1 || \
 	  { cat $(BUILD)/extract.log; exit 1; }
 	@tail -2 $(BUILD)/extract.log
 
-$(ECO_EXTRACT)/parasitics/SS.spef $(ECO_EXTRACT)/parasitics/FF.spef &: $(ECO_BUILD)/7_eco.odb $(SRC)/patched \
-                                                                     $(SDM_MACRO_LIBS)
+$(ECO_EXTRACT)/parasitics/SS.spef $(ECO_EXTRACT)/parasitics/FF.spef &: $(ECO_BUILD)/7_eco.odb $(SDM_MACRO_LIBS) \
+                                                                     | $(SRC)/patched
 	signoff run signoff/sdm_eco.toml --only parasitics --out $(ECO_EXTRACT) > $(ECO_BUILD)/extract.log 2>&1 || \
 	  { cat $(ECO_BUILD)/extract.log; exit 1; }
 	@tail -2 $(ECO_BUILD)/extract.log

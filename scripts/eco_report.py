@@ -64,7 +64,6 @@ def main():
     parser.add_argument("--max-touched", type=float, required=True, help="percent of the start instances")
     parser.add_argument("--max-slvt", type=float, required=True, help="percent of the cells")
     parser.add_argument("--eco-name", default="7_eco", help="name of the ECO database in the timing folder")
-    parser.add_argument("--patch", help="summary of a functional patch, whose cells and registers the round adds")
     arguments = parser.parse_args()
 
     start = components(arguments.start)
@@ -76,20 +75,6 @@ def main():
     moved = sorted(name for name in kept if start[name][1] != eco[name][1])
     touched = len(set(added) | set(removed) | set(resized) | set(moved))
     touched_percent = 100.0 * touched / len(start)
-
-    # A functional patch adds its copied logic and registers and removes the
-    # logic they replace; the round's timing repair is what remains.
-    expected_registers = 0
-    patch_cells = []
-    if arguments.patch:
-        with open(arguments.patch) as handle:
-            patch = json.load(handle)
-        new_registers = set(name.replace("[", "\\[").replace("]", "\\]") for name in patch["new_registers"])
-        expected_registers = sum(1 for name in new_registers if name in eco and REGISTER.match(eco[name][0]))
-        patch_cells = [name for name in added if name in new_registers or name.startswith(("eco2_cell_", "eco2_iso_",
-                                                                                            "eco2_tie_"))]
-        repair = len((set(added) - set(patch_cells)) | set(resized) | set(moved))
-        repair_percent = 100.0 * repair / len(start)
 
     start_registers = sum(1 for master, _ in start.values() if REGISTER.match(master))
     eco_registers = sum(1 for master, _ in eco.values() if REGISTER.match(master))
@@ -119,22 +104,15 @@ def main():
     print("%-22s %8d" % ("resized", len(resized)))
     print("%-22s %8d" % ("moved", len(moved)))
     print("%-22s %8d  %.2f%%" % ("touched", touched, touched_percent))
-    if arguments.patch:
-        print("%-22s %8d" % ("added by the patch", len(patch_cells)))
-        print("%-22s %8d  %.2f%%" % ("touched by repair", repair, repair_percent))
     print("%-22s %8d  (start %d, ECO %d)" % ("registers added", registers_added, start_registers, eco_registers))
     print("%-22s %8d  %.1f%% of %d" % ("SLVT cells", flavours["SLVT"], slvt_percent, cells))
     print()
 
     failures = []
-    if arguments.patch:
-        if repair_percent > arguments.max_touched:
-            failures.append("repair touched %.2f%% of instances, over %.1f%%" % (repair_percent, arguments.max_touched))
-    elif touched_percent > arguments.max_touched:
+    if touched_percent > arguments.max_touched:
         failures.append("touched %.2f%% of instances, over %.1f%%" % (touched_percent, arguments.max_touched))
-    if registers_added != expected_registers or eco_registers != start_registers + expected_registers:
-        failures.append("registers added: %d, %d expected (start %d, ECO %d)"
-                        % (registers_added, expected_registers, start_registers, eco_registers))
+    if registers_added or eco_registers != start_registers:
+        failures.append("registers added: %d (start %d, ECO %d)" % (registers_added, start_registers, eco_registers))
     if slvt_percent > arguments.max_slvt:
         failures.append("SLVT share %.1f%%, over %.1f%%" % (slvt_percent, arguments.max_slvt))
     for mode, corner in CASES:
@@ -146,13 +124,8 @@ def main():
         print("FAIL %s" % failure)
     if failures:
         sys.exit(1)
-    if arguments.patch:
-        print("PASS repair touched %.2f%% within %.1f%%, %d registers added as patched, SLVT %.1f%% within %.1f%%, "
-              "no negative slack" % (repair_percent, arguments.max_touched, registers_added, slvt_percent,
-                                     arguments.max_slvt))
-    else:
-        print("PASS touched %.2f%% within %.1f%%, no register added, SLVT %.1f%% within %.1f%%, no negative slack"
-              % (touched_percent, arguments.max_touched, slvt_percent, arguments.max_slvt))
+    print("PASS touched %.2f%% within %.1f%%, no register added, SLVT %.1f%% within %.1f%%, no negative slack"
+          % (touched_percent, arguments.max_touched, slvt_percent, arguments.max_slvt))
 
 
 if __name__ == "__main__":
