@@ -1,26 +1,80 @@
 Release 1.3 of sdm: bench runs of the resolver's frame closing at a claim,
-of long decoded frames behind repeated claims, and of a slow PCS port.
+of long decoded frames behind repeated claims and of a slow PCS port, and
+the scoreboard's admission at a pcs_last edge and slips between frames.
 Make applies this patch after the release 1.1 and 1.2 patches.
 
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -82,7 +82,13 @@
+@@ -67,9 +67,9 @@
+ edge, so a ``pcs_last`` or a decoded beat taken at the claim edge itself
+ comes after it, and a ``pcs_last`` taken at the claim edge leaves the slot
+ not owed. The slot is owed until the expired frame's ``pcs_last`` is taken.
+-Admission is decided before the transfers of its edge as well, so a frame
+-whose first beat is sampled at the edge of that ``pcs_last`` still finds
+-the slot owed.
++A ``pcs_last`` taken at ``t0`` ends the debt before admission is decided,
++so a frame whose first beat is sampled at the edge of that ``pcs_last``
++finds the slot no longer owed and is admitted if its buffer is free.
+ 
+ A frame that finds its buffer busy counts in ``DROP_COUNT`` and sets
+ ``STATUS.drop``, whether or not its slot is owed. A frame that finds its
+@@ -80,9 +80,13 @@
+ 
+ Each rise of ``pcs_ready`` at edge ``r`` starts a recovery, which ends when
  ``pcs_ready`` falls again. Every slot owed at ``r`` must be free by
- ``r + 1288``, and a backlog drop after that edge for a debt older than ``r``
- fails the run. The bench reports the latest edge, counted from ``r``, at
+-``r + 1288``, and a backlog drop after that edge for a debt older than ``r``
+-fails the run. The bench reports the latest edge, counted from ``r``, at
 -which such a debt was paid.
-+which such a debt was paid. The bound grows by 256 cycles for each blank
-+frame claimed after ``r`` that starts while such a slot is owed. Section 9.4
-+of the specification sends blank frames ahead of a frame closed partway,
-+and the derivation of section 9.5 leaves them out. In input A of the
-+``blank_order`` run, frame 4 is closed at its claim before ``r`` and waits
-+behind two blank frames claimed after ``r``, so that its slot is free only
-+at ``r + 1430``.
++``r + 1288``, plus 256 cycles for each blank frame claimed after ``r`` that
++starts while the slot is still owed (Genesee-SDM specification, section
++9.5). Such blank frames can go ahead of an owed frame because section 9.4
++sends them ahead of a frame closed partway. A slot still owed after that
++edge fails the run, and so does a backlog drop after it for a debt older
++than ``r``. The bench reports the latest edge, counted from ``r``, at which
++such a debt was paid.
  
  An expired frame must still give 128 PCS beats with ``pcs_last`` on the
  last one. Every beat taken before the claim carries exactly the labels that
-@@ -216,12 +222,15 @@
+@@ -100,7 +104,8 @@
+                        frame boundary after the claim, in claim order
+ started, not ended     its beats so far, then beats of labels 0 up to beat
+                        127, and the next decoded beat starts a new frame
+-ended                  its 128 beats as resolved
++ended                  its 128 beats as resolved up to an even point, and
++                       labels 0 from there to point 511
+ =====================  ====================================================
+ 
+ The resolver may already have begun the next frame when the claim comes,
+@@ -171,7 +176,10 @@
+ by the edges seen. Where the drop is sampled at ``A`` itself, the two meet in
+ one cycle, and ``BACKLOG_COUNT`` must then read 0 after the clear and
+ ``STATUS.backlog`` 1 after the write. At least one trial of each kind must
+-meet.
++meet. The sequence then lets the port run until the next PCS beat is the
++``pcs_last`` that ends the debt of the next slot in the ring, holds that
++beat on offer and takes it at the edge ``t0`` of one more frame, which must
++be admitted.
+ 
+ A core reset ends the count of the frames in flight, since the
+ specification lets it discard them.
+@@ -200,10 +208,11 @@
+ event counts if its counter changes after that edge. Drops and backlog drops
+ change their counters at ``t0 + 1`` (section 9.5). The bench takes
+ admissions and expiries to change theirs one edge after the edge that decides
+-them as well, ``t0`` and the claim edge, which the specification does not
+-state for them. Every other event may change its counter up to 8 edges
+-after its port edge. A counter read after such a clear must lie in the range
+-that these latencies allow, and the model then takes the value read.
++them as well, ``t0`` and the claim edge, as the Genesee-SDM interface
++description, section 3.1, gives. Every other event may change its counter
++up to 8 edges after its port edge. A counter read after such a clear must
++lie in the range that these latencies allow, and the model then takes the
++value read.
+ 
+ 1.2 Models
+ ----------
+@@ -216,12 +225,15 @@
  LLR beats, and offer a decoded beat in every cycle in which ``dec_bit_ready``
  is high. It can also stop a frame after a set number of beats without
  ``dec_bit_last`` and pause until the run sends the rest or drops it, and hold
@@ -42,7 +96,60 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  AXI ports itself.
  
  The long stalls of the ``stalls +seed=4`` run select one of the three
-@@ -400,6 +409,36 @@
+@@ -289,7 +301,7 @@
+                             every counter is read while ``EXPIRED_COUNT``
+                             rises to 128 and ``SHORT_COUNT`` holds 1, and the
+                             two differ in bit 7 at the end
+-stalls +seed=4      142135  the random part above at the specified cadence
++stalls +seed=4      142787  the random part above at the specified cadence
+                             with a slow decoder, which takes LLR beats 8% of
+                             the time, and ``pcs_ready`` high 12% of the time,
+                             so that frames are dropped and expire, and then
+@@ -309,7 +321,9 @@
+                             ``pcs_ready`` high with the decoder at both
+                             allowances (``backlog_end``), ten trials of
+                             ``COMMAND.clear`` and of a ``STATUS.backlog``
+-                            write around a backlog drop (``meet_drop``),
++                            write around a backlog drop, and a ``pcs_last``
++                            that ends a debt, taken at the ``t0`` of a frame
++                            that must be admitted (``meet_drop``),
+                             ``COMMAND.clear`` and a write of
+                             ``STATUS.backlog`` among backlog drops and then a
+                             core reset, and an AXI reset, both while slots
+@@ -331,19 +345,22 @@
+                             waiting slot, and LLR readout stopped while the
+                             other buffer fills and two frames drop, once for
+                             each buffer
+-core_reset          13963   ``rst_n`` with a frame half written, one half
++core_reset          13969   ``rst_n`` with a frame half written, one half
+                             read, one half resolved and one more inside the
+                             decoder, ``STATUS.core_reset`` read during the
+                             reset and a counter read held over it, a transfer
+-                            on every port right after it, estimates at 0x8000
+-                            with the configuration kept, slips written during
+-                            the reset and just after it, and then resets after
+-                            one slip taken, one clear, three pending slips, a
+-                            command carried out one or two ``clk`` edges
+-                            before the reset edge, and resets one and two
+-                            edges long on both ``aclk`` phases, each followed
+-                            by a frame from ``r + 2`` that must be complete
+-                            and counted
++                            on every port right after it, a slip that
++                            discards a beat between frames just after
++                            ``NOISE_TC`` is written, with the estimates read
++                            70 beats later, estimates at 0x8000 after a
++                            second reset with the configuration kept, slips
++                            written during that reset and just after it, and
++                            then resets after one slip taken, one clear,
++                            three pending slips, a command carried out one
++                            or two ``clk`` edges before the reset edge, and
++                            resets one and two edges long on both ``aclk``
++                            phases, each followed by a frame from ``r + 2``
++                            that must be complete and counted
+ axi_reset           8273    ``aresetn`` with a write half issued and frames
+                             running, configuration back to its reset values
+                             from the next frame, and a held core read
+@@ -400,6 +417,36 @@
                              beat at ``r + 2`` starts frame 0, the decoded beat
                              is taken at ``r + 3`` and is stale, and the write
                              is answered during the reset
@@ -79,7 +186,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ==================  ======  ==================================================
  
  The runs ``stalls +seed=4 +decoder=keep`` and ``+decoder=drop_only`` play
-@@ -493,16 +532,19 @@
+@@ -493,16 +540,20 @@
  ``BENCH PASS``. Every failed check prints a ``BENCH FAIL`` line with the
  time, the ``clk`` edge and the expected and seen values, and the run ends
  with an error. A watchdog ends a run that passes 20,000 ``clk`` edges
@@ -105,10 +212,50 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +long stalls included, but not the saturation runs. In one pass of every run
 +at 1.15 GHz, four at once, it took 3.0 s, 2.2 s and 4.9 s for ``padding``,
 +``long_tail`` and ``blank_order``. The Verilator build has not run these
-+three.
++three, nor the ``pcs_last`` taken at ``t0`` in ``meet_drop`` and the
++estimate reads after the slip in ``core_reset``.
  
  The long stalls take the plusargs below.
  
+@@ -581,15 +632,15 @@
+ description:
+ 
+ * a write of one to a ``STATUS`` bit in the cycle its event sets it, for
+-  every event but a backlog drop, because the specification gives the edge
+-  at which a sticky bit changes for drops alone (the ``meet_drop`` sequence
+-  places the backlog case)
++  every event but a backlog drop (the ``meet_drop`` sequence places the
++  backlog case). The interface description, section 3.1, gives the edge of
++  every sticky bit, but no sequence places a write there
+ * ``COMMAND.clear`` in the cycle of an erasure or of a long decoded frame at
+   0xFFFF. Erasures in a burst leave gaps where a beat takes an entry, and a
+-  long event comes once a frame at an edge that the ports do not fix, so
+-  ``OVERRUN_COUNT`` and ``LONG_COUNT`` are cleared at 0xFFFF away from their
+-  events. The clears that meet admissions and expiries rest on the latency
+-  that section 1.1 takes for them
++  long event comes only once a frame, so ``OVERRUN_COUNT`` and
++  ``LONG_COUNT`` are cleared at 0xFFFF away from their events. The clears
++  that meet admissions and expiries rest on the edges ``t0 + 1`` and
++  ``c + 1`` that the interface description, section 3.1, gives for them
+ * the frames between a lost beat and the next core reset, which the
+   specification leaves open
+ * owed slots in every slot under the dropping decoder of section 1.2 with
+@@ -642,9 +693,12 @@
+ put back by the edge rule of section 1.1. A command whose response
+ rose before the ``aclk`` edge at which the core reset is first seen was
+ cleared by that reset and is dropped from the model. Configuration writes are
+-kept away from frame starts, since the cycle in which a write lands is not
+-specified. The estimator update of a beat discarded by a slip uses the time
+-constant of the frame in progress.
++kept away from frame starts, so the rule of the specification, section
++8.2, for a write carried out at the edge that samples a frame's first beat
++is not exercised. The estimator update of a beat discarded by a slip uses
++the time constants of the frame in progress, and between frames and before
++frame 0 those of the configuration at its own edge (Genesee-SDM
++specification, section 8.1).
+ 
+ 4.1 Mutation survivors
+ ----------------------
 diff -ruN a/tb/sdm_tb.sv b/tb/sdm_tb.sv
 --- a/tb/sdm_tb.sv
 +++ b/tb/sdm_tb.sv
@@ -129,7 +276,32 @@ diff -ruN a/tb/sdm_tb.sv b/tb/sdm_tb.sv
          late_backlog++;
          if (owed_edge[slot] < recovery_edge) fail($sformatf("slot %0d still owed by frame %0d from before r = %0d", slot,
                                                              owed_record[slot].number, recovery_edge));
-@@ -1159,6 +1160,7 @@
+@@ -893,10 +894,9 @@
+     err_edges.push_back(sample_edge);
+     err_expected.push_back(beat_errors(samples));
+     discarded = slips_pending > 0;
+-    if (discarded) begin
+-      slips_pending--;
+-    end else if (frame_position == 0) begin
+-      frame_clip = config_value & 15;
++    if (discarded) slips_pending--;
++    if (frame_position == 0) begin
++      if (!discarded) frame_clip = config_value & 15;
+       for (int pair = 0; pair < 4; pair++) frame_k[pair] = (noise_tc_value >> (4 * pair)) & 15;
+     end
+     for (int pair = 0; pair < 4; pair++) begin
+@@ -922,7 +922,10 @@
+     // framing
+     discarded = slips_pending > 0;
+     if (discarded) begin
++      // Between frames, and before frame 0, a discarded beat takes the time
++      // constants written by its own edge, not those of the last frame.
+       slips_pending--;
++      if (frame_position == 0) for (int pair = 0; pair < 4; pair++) frame_k[pair] = (noise_tc_value >> (4 * pair)) & 15;
+     end else begin
+       if (frame_position == 0) start_frame();
+       erased = fifo_arrival(sample_edge);
+@@ -1159,6 +1162,7 @@
        if (blank_next) begin
          frame_record blank;
          blank = blank_queue.pop_front();
@@ -137,19 +309,19 @@ diff -ruN a/tb/sdm_tb.sv b/tb/sdm_tb.sv
          for (int beat = FRAME_BEATS - 1; beat >= 0; beat--) begin
            entry = new(blank, beat, 16'd0, 1'b1);
            label_queue.push_front(entry);
-@@ -1211,7 +1213,10 @@
+@@ -1211,7 +1215,10 @@
    endfunction
  
    // Each rise of pcs_ready starts a recovery from edge r, which ends when
 -  // pcs_ready falls again. Every slot owed at r must be free by r + 1288.
 +  // pcs_ready falls again. Every slot owed at r must be free by r + 1288,
 +  // plus 256 cycles for each blank frame claimed after r that starts while
-+  // such a slot is owed. Section 9.4 sends blank frames ahead of a frame
-+  // closed partway, and the bound of section 9.5 leaves those frames out.
++  // the slot is still owed, because blank frames go ahead of a frame closed
++  // partway.
    function automatic void track_recovery();
      if (pcs_ready !== 1'b1) begin
        if (pcs_low_edge < 0) begin
-@@ -1226,10 +1231,11 @@
+@@ -1226,10 +1233,11 @@
        recovery_edge = cycle;
        recovery_active = 1'b1;
        recovery_slots = '0;
@@ -162,7 +334,7 @@ diff -ruN a/tb/sdm_tb.sv b/tb/sdm_tb.sv
        fail($sformatf("slots %b owed at r = %0d are still owed at r + %0d", recovery_slots, recovery_edge,
                       cycle - recovery_edge));
        recovery_slots = '0;
-@@ -1333,6 +1339,7 @@
+@@ -1333,6 +1341,7 @@
      longint                   recovery_edge;
      bit                       recovery_active;
      bit [3:0]                 recovery_slots;
@@ -170,7 +342,34 @@ diff -ruN a/tb/sdm_tb.sv b/tb/sdm_tb.sv
      int                       recovery_worst;
      int                       recoveries_owed;
      int                       late_admitted;
-@@ -1579,6 +1586,7 @@
+@@ -1403,12 +1412,25 @@
+     return record.twin;
+   endfunction
+ 
+-  // claims, then transfers with admission first
++  // A pcs_last taken at t0 ends the debt of its slot before admission is
++  // decided. Only the frame already in progress at the port can end at this
++  // edge, so the head of the label queue names it.
++  function automatic void settle_ahead();
++    label_entry entry;
++    if (pcs_valid !== 1'b1 || pcs_ready !== 1'b1 || !pcs_mid_frame || label_queue.size() == 0) return;
++    entry = label_queue[0];
++    if (entry.beat == FRAME_BEATS - 1 && slot_owed[entry.record.slot] && owed_record[entry.record.slot] == entry.record) begin
++      settle_debt(entry.record.slot);
++    end
++  endfunction
++
++  // claims, debt paid at this edge, admission, then the other transfers
+   function automatic void scoreboard_front();
+     if (!core_held && beat_lost) begin
+       if (eq_valid === 1'b1) take_beat(cycle, eq_sample);
+     end else if (!core_held) begin
+       take_claims();
++      settle_ahead();
+       if (eq_valid === 1'b1) take_beat(cycle, eq_sample);
+       if (!beat_lost) begin
+         if (dec_llr_valid === 1'b1 && dec_llr_ready === 1'b1) begin
+@@ -1579,6 +1601,7 @@
      state.recovery_edge = recovery_edge;
      state.recovery_active = recovery_active;
      state.recovery_slots = recovery_slots;
@@ -178,7 +377,7 @@ diff -ruN a/tb/sdm_tb.sv b/tb/sdm_tb.sv
      state.recovery_worst = recovery_worst;
      state.recoveries_owed = recoveries_owed;
      state.late_admitted = late_admitted;
-@@ -1666,6 +1674,7 @@
+@@ -1666,6 +1689,7 @@
      recovery_edge = state.recovery_edge;
      recovery_active = state.recovery_active;
      recovery_slots = state.recovery_slots;
@@ -186,7 +385,7 @@ diff -ruN a/tb/sdm_tb.sv b/tb/sdm_tb.sv
      recovery_worst = state.recovery_worst;
      recoveries_owed = state.recoveries_owed;
      late_admitted = state.late_admitted;
-@@ -2121,6 +2130,9 @@
+@@ -2121,6 +2145,9 @@
    int           decoder_actions [$];
    int           decoder_default_action = ACTION_NORMAL;
    int           short_beats = 20;
@@ -196,7 +395,7 @@ diff -ruN a/tb/sdm_tb.sv b/tb/sdm_tb.sv
    decoded_frame decoder_queue [$];
    decoded_frame held_frames [$];
    logic [63:0]  decoder_rx_bits [LLR_BEATS];
-@@ -2204,7 +2216,7 @@
+@@ -2204,7 +2231,7 @@
        frame.bits[beat] = decoder_rx_bits[beat];
        if (decoder_file_frame && decoder_rx_frames == 0) frame.bits[beat] = frame_vectors[672 + beat][63:0];
      end
@@ -205,7 +404,7 @@ diff -ruN a/tb/sdm_tb.sv b/tb/sdm_tb.sv
      if (decoder_allowance) begin
        frame.final_edge = cycle + 2 * frame_period - K_BIT + decoder_bit_extra;
        frame.release_edge = frame.final_edge - 8 * LLR_BEATS - 32;
-@@ -2223,27 +2235,29 @@
+@@ -2223,27 +2250,29 @@
          decoder_queue.push_back(frame);
        end
        ACTION_LONG: begin
@@ -241,7 +440,7 @@ diff -ruN a/tb/sdm_tb.sv b/tb/sdm_tb.sv
        end
  
        // held at the head of the queue until the run sets its release edge
-@@ -2362,16 +2376,19 @@
+@@ -2362,16 +2391,19 @@
    // ==========================================================================
  
    int pcs_ready_percent = 100;
@@ -262,7 +461,7 @@ diff -ruN a/tb/sdm_tb.sv b/tb/sdm_tb.sv
        else pcs_ready <= rng_pcs.chance(pcs_ready_percent);
      end
    end
-@@ -2965,7 +2982,7 @@
+@@ -2965,7 +2997,7 @@
      require_register(ADDR_SHORTS, shorts, "SHORT_COUNT");
      require_register(ADDR_LONGS, longs, "LONG_COUNT");
      require_register(ADDR_EXPIRED, expired, "EXPIRED_COUNT");
@@ -271,7 +470,87 @@ diff -ruN a/tb/sdm_tb.sv b/tb/sdm_tb.sv
    endtask
  
    task automatic report_frame_interval(string label);
-@@ -4747,6 +4764,180 @@
+@@ -3603,6 +3635,7 @@
+              latency, met_clear, met_status);
+     if (met_clear == 0) fail("meet_drop: no COMMAND.clear trial met a backlog drop in the same cycle");
+     if (met_status == 0) fail("meet_drop: no STATUS.backlog trial met a backlog drop in the same cycle");
++    last_at_admission();
+ 
+     lose_while_stalled(1'b0);
+     fork
+@@ -3616,6 +3649,60 @@
+     end_sequence();
+   endtask
+ 
++  // The port is let run until the next PCS beat is the pcs_last that pays
++  // the debt of the next slot in the ring, and that beat is then taken at
++  // the edge t0 of a new frame alone. The frame must be admitted.
++  task automatic last_at_admission();
++    frame_record owed;
++    longint deadline;
++    longint t0;
++    int slot;
++    int number;
++    bit reached;
++    slot = admitted_count % 4;
++    number = admitted_count;
++    owed = owed_record[slot];
++    pcs_manual = 1'b1;
++    pcs_ready = 1'b1;
++    deadline = cycle + 6 * 2 * FRAME_BEATS;
++    reached = 1'b0;
++    while (!reached && cycle < deadline) begin
++      step_clk();
++      reached = pcs_mid_frame && label_queue.size() > 0 && label_queue[0].beat == FRAME_BEATS - 1 &&
++                label_queue[0].record == owed && slot_owed[slot];
++    end
++    pcs_ready = 1'b0;
++    wait_edges(8);
++    if (!reached || pcs_valid !== 1'b1 || pcs_last !== 1'b1 || frame_position != 0 || slips_pending != 0) begin
++      fail($sformatf("meet_drop: pcs_last of frame %0d, owed by slot %0d, not held on offer (reached %0d, pcs_valid %b, pcs_last %b)",
++                     (owed == null) ? -1 : owed.number, slot, reached, pcs_valid, pcs_last));
++      pcs_manual = 1'b0;
++      return;
++    end
++
++    t0 = (last_beat_edge + 2 > cycle + 8) ? last_beat_edge + 2 : cycle + 8;
++    fork
++      begin
++        while (cycle < t0 - 1) step_clk();
++        send_beats(FRAME_BEATS, CADENCE_WORKLOAD);
++      end
++      begin
++        while (cycle < t0 - 1) step_clk();
++        pcs_ready = 1'b1;
++        step_clk();
++        pcs_ready = 1'b0;
++      end
++    join
++    pcs_manual = 1'b0;
++    wait_edges(16);
++    $display("stalls: meet_drop: pcs_last of frame %0d, owed by slot %0d, taken at edge %0d, first beat of a frame at t0 = %0d",
++             owed.number, slot, owed.end_edge, t0);
++    if (owed.end_edge != t0 || admitted_count != number + 1 || admitted_records[number].admit_edge != t0) begin
++      fail($sformatf("meet_drop: pcs_last paying slot %0d taken at edge %0d, frame first sampled at t0 = %0d not admitted (%0d frames admitted since)",
++                     slot, owed.end_edge, t0, admitted_count - number));
++    end
++  endtask
++
+   // Stalls of 4T, 8T and 100T cycles in mid-traffic, a random pattern with
+   // long low stretches, stalls placed on claims, the end of backlog drops,
+   // commands in the cycle of a drop, and resets in mid-stall. The decoder
+@@ -3909,6 +3996,10 @@
+       end
+     join
+     eq_stop = 1'b0;
++
++    // The slip discards the first beat, between frames, with the time
++    // constants just written
++    for (int pair = 0; pair < 4; pair++) axi_read(ADDR_NOISE0 + 4 * pair, data);
+     rst_n <= 1'b0;
+     wait_edges(6);
+     write_edges.delete();
+@@ -4747,6 +4838,180 @@
  
  
    // ==========================================================================
@@ -452,7 +731,7 @@ diff -ruN a/tb/sdm_tb.sv b/tb/sdm_tb.sv
    // Counter saturation
    // ==========================================================================
  
-@@ -5156,6 +5347,9 @@
+@@ -5156,6 +5421,9 @@
        "overrun":        test_overrun();
        "expiry":         test_expiry();
        "reset_ports":    test_reset_ports();
