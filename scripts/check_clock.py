@@ -12,7 +12,7 @@ import sys
 REPORT_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_report.tcl")
 VIEWS = ["SDM_TECH_LEF", "SDM_CELL_LEFS", "SDM_MACRO_LEFS", "SDM_SLOW_LIBS", "SDM_FAST_LIBS", "SDM_MACRO_LIBS", "FLOW_HOME"]
 CLOCK_LINE = re.compile(r"clock (\S+) period ([\d.]+) direct (\d+)$")
-PARASITICS_LINE = re.compile(r"parasitics (?:estimated|spef unannotated (\d+) partial (\d+) dangling (\d+))$")
+PARASITICS_LINE = re.compile(r"parasitics (?:estimated|spef unannotated (\d+) partial (\d+) loaded (\d+))$")
 REGISTER_LINE = re.compile(r"register (\S+) (port|core) (-?[\d.]+) (-?[\d.]+) (\S+)$")
 
 
@@ -50,10 +50,10 @@ def read_report(path, corner):
     if not match:
         raise CheckError("%s: no parasitics line" % path)
     if match.group(1):
-        missing, partial, dangling = [int(value) for value in match.groups()]
-        if partial or missing > dangling:
-            raise CheckError("%s corner: the parasitics leave %d drivers unannotated (%d without load) and %d in part"
-                             % (corner, missing, dangling, partial))
+        missing, partial, loaded = [int(value) for value in match.groups()]
+        if partial or loaded:
+            raise CheckError("%s corner: the parasitics leave %d drivers unannotated (%d with a load) and %d in part"
+                             % (corner, missing, loaded, partial))
     clocks = {}
     for line in lines[2:-1]:
         match = CLOCK_LINE.match(line)

@@ -31,7 +31,7 @@ puts $report "corner $corner"
 
 if {[info exists ::env(CLOCK_SPEF)]} {
   read_spef $::env(CLOCK_SPEF)
-  with_output_to_variable annotation { report_parasitic_annotation }
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
   puts $annotation
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]
       || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
@@ -39,13 +39,41 @@ if {[info exists ::env(CLOCK_SPEF)]} {
   }
 
   # Drivers without a load have no wire, so they are left unannotated.
-  set dangling 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
-      incr dangling
+  # Every other unannotated driver counts, whether or not it has a net.
+  set listed 0
+  set loaded 0
+  set section ""
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $name -> section]} {
+      continue
+    }
+    if {$section ne "unannotated" || $name eq ""} {
+      continue
+    }
+    incr listed
+    set port [$block findBTerm $name]
+    if {$port ne "NULL"} {
+      set net [$port getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr loaded
+      }
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "unannotated driver $name not found"
+    }
+    set net [$pin net]
+    if {$net ne "NULL" && $net ne ""
+        && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+      incr loaded
     }
   }
-  puts $report "parasitics spef unannotated $missing partial $partial dangling $dangling"
+  if {$listed != $missing} {
+    error "$missing unannotated drivers reported, $listed listed"
+  }
+  puts $report "parasitics spef unannotated $missing partial $partial loaded $loaded"
 } else {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   estimate_parasitics -placement
