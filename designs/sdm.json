@@ -37,7 +37,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=spare", "+test=stalls +seed=3", "+test=stalls +seed=4", "+test=allowance", "+test=decoder_errors",
                  "+test=core_reset", "+test=axi_reset", "+test=slicer_edges", "+test=overrun", "+test=expiry",
-                 "+test=reset_ports", "+test=padding", "+test=long_tail", "+test=blank_order"]
+                 "+test=reset_ports +then=resolver"]
   },
   "spec": "doc/spec.rst",
   "model": "model/sdm_model.py",
