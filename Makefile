@@ -81,7 +81,7 @@ include tools/eco.mk
 
 all: gds
 
-ci: place check-floorplan test-floorplan-check vt-share test-vt-share early equiv test-pin-order random-start \
+ci: place check-floorplan test-floorplan-check vt-share test-vt-share early equiv test-pin-order pin-table-check random-start \
     prove-all bank-image test-bank-image stall-runs test-bench-checks
 
 # ============================================================================
@@ -143,7 +143,8 @@ $(SCRATCH)/eco_clock/synth.v: $(BUILD)/synth.key
 
 floorplan: $(BUILD)/2_floorplan.odb
 
-$(BUILD)/2_floorplan.key: $(BUILD)/synth/synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
+$(BUILD)/2_floorplan.key: $(BUILD)/synth/synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_positions.tcl \
+                          flow/pdn.tcl \
                           flow/scan_swap.tcl $(FLOW_TCL) $(SDC_FILES) $(SDM_MACRO_LIBS) FORCE
 	$(call update_key,$(SDM_DONT_USE))
 
@@ -152,7 +153,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.key
 
 place: $(BUILD)/3_place.odb
 
-$(BUILD)/3_place.key: $(BUILD)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl $(FLOW_TCL) \
+$(BUILD)/3_place.key: $(BUILD)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_TCL) \
                       $(SDC_FILES) FORCE
 	$(call update_key,$(SDM_DONT_USE))
 
@@ -503,7 +504,7 @@ include tools/mutants.mk
 # Hand-off
 # ============================================================================
 
-.PHONY: pin-order pin-order-check test-pin-order views release
+.PHONY: pin-order pin-order-check pin-table-check test-pin-order views release
 .PHONY: random-start-eco test-random-start-gates stall-runs saturation test-bench-checks stall-record eco-vt-share
 
 # Both sign-offs at the release bars with their checks, then the views of
@@ -530,6 +531,14 @@ pin-order-check: $(PIN_ORDER)
 	@diff -u doc/pin_order.rst $(PIN_ORDER) > $(PIN_ORDER).diff || \
 	  { head -40 $(PIN_ORDER).diff; echo "FAIL pin order: doc/pin_order.rst differs from $(PIN_ORDER)"; exit 1; }
 	@echo "PASS pin order: doc/pin_order.rst equals $(PIN_ORDER)"
+
+# The flow places every pin from a table written from the pin order, which
+# must equal the committed table.
+pin-table-check:
+	@mkdir -p $(VIEWS)/logs
+	python3 scripts/pin_table.py doc/pin_order.rst --out $(VIEWS)/logs/pin_positions.tcl
+	@diff -u flow/pin_positions.tcl $(VIEWS)/logs/pin_positions.tcl || \
+	  { echo "FAIL pin table: flow/pin_positions.tcl differs from the pin order"; exit 1; }
 
 # The script must fail on two DEFs that differ in one pin, and pass on one
 # DEF given twice.

@@ -161,7 +161,11 @@ crowd there and the global placer would otherwise fill them.
 --------
 
 The pin sides are listed in the table below. Horizontal pins are on M4 and
-vertical pins on M5, at least 5 um from the die corners.
+vertical pins on M5, at least 5 um from the die corners. The pins were
+first placed by the flow within these ranges. Since then every pin stays
+at the place that the Genesee-SDM pin order gives it, so that a new run of
+the block keeps the chip's routes to it. ``flow/pin_positions.tcl`` is
+generated from that document by ``scripts/pin_table.py``.
 
 =========================================================  =====  ============================
 Ports                                                      Side   Range

@@ -18,7 +18,6 @@ set_dont_use $::env(SDM_DONT_USE)
 global_placement -skip_io -density $place_density
 source flow/scan_stitch.tcl
 
-source flow/pins.tcl
 global_placement -timing_driven -routability_driven -density $place_density
 
 # ============================================================================
