@@ -17,7 +17,9 @@ which already did what their fixes ask. Each now has a directed test.
 R23 to R31 came from an independent reading of the rule of release 1.1
 (Genesee-SDM specification, section 9.5) before the RTL change, R32 from
 the bench runs of that change, and R33 from the bench runs of release 1.2,
-which change only documents and the bench.
+which change only documents and the bench. R34 to R36 and R38 were found
+in the delivered databases after release 1.2, each with a failing input,
+and R37 by the bench runs of release 1.3.
 
 2. Findings
 ===========
@@ -192,4 +194,39 @@ R33   serious   Found by the bench of release 1.2.  Section 9.5 amends the rule 
                 the new frame's LLR beat 31 it      the rest of that tag's frames then.   check (make test-bench-checks).
                 starts a decoded frame that is      The block is unchanged.
                 resolved against the new frame.
+R34   serious   Found in both releases. A claim's   The work stage sets the pad flag      Bench run padding: a claim at
+                padding mark for the beat in the    whenever it extends a beat, in both   the last read of beat 5, and
+                work stage, at the edge at which    RTLs.                                 claims around frames closed
+                that beat finished its reads,                                             after 1, 3 and 6 beats. It
+                extended the beat without setting                                         fails on both RTLs without the
+                its pad flag. The closed frame                                            fix (make test-bench-checks).
+                stopped after one padded beat with
+                no pcs_last, and the PCS framing
+                was lost.
+R35   serious   Found in both releases. A claim     A flag set when a decoded frame's     Bench run long_tail. It fails
+                closed the decoded frame in         first beat is classed, and cleared    on release 1.1 without the fix
+                progress when its generation bit    by any claim of its slot, decides,    (make test-bench-checks).
+                matched the slot's, which it does   in both RTLs.
+                again after two claims. The tail
+                of a long decoded frame that had
+                ended was closed, and its extra
+                beats were resolved against a
+                later frame.
+R36   serious   Release 1.0 broke the order and     Every delivered database carries the  Bench run blank_order, with a
+                labels of section 9.4 inside its    owed-slot rule of release 1.1. The    2.9T stall and with a port
+                PCS limit. No stall limit bounds    base and the ECO database come from   that takes one beat in five.
+                how far a slow port falls behind,   a new run of the release 1.1 RTL,     It passes on release 1.1 and
+                so a slot was claimed again while   and release 1.0 is delivered in no    fails on release 1.0 (make
+                its expired frame still had beats   database (section 9.4).               test-bench-checks).
+                to send.
+R37   minor     Found by the bench of release 1.3.  Section 9.5 adds 256 cycles for each  Bench run blank_order: a slot
+                The recovery bound of r + 1,288     such blank frame that starts while    owed at r was free at r +
+                left out blank frames claimed       the slot is owed.                     1,430, behind two such blank
+                after r, which section 9.4 sends                                          frames.
+                ahead of a frame closed partway.
+R38   minor     make signoff checked the SLVT       make signoff runs the share check on  make signoff, run 15.
+                share of the synthesized netlist    the routed netlist of each delivered
+                and of the ECO round, but not of    database.
+                the routed base.
+
 ====  ========  ==================================  ====================================  ==============================

@@ -331,7 +331,9 @@ Hold buffers added                  1,367            1,100
 
 The routed figures at 869.6 ps are sign-off's. The others are the flow's
 own, estimated from the placement after the tree and extracted after
-routing.
+routing. The tables of sections 2.4 and 2.5 come from the first routed
+database of two lanes. The figures of the delivered databases are given in
+the integration notes, section 2.2, and in run 15.
 
 3. Scan
 =======

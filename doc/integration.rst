@@ -21,19 +21,18 @@ south  ``s_axi_*``, ``scan_*``, clocks and resets        control bus, test, cloc
 
 Every pin, in order along its edge with its port, bit, layer and position,
 is listed in the Genesee-SDM pin order. That document is generated from
-all three routed databases, whose pins are the same.
+both routed databases, whose pins are the same. The pins have stood at
+these places since release 1.0.
 
-Release 1.0 delivers two databases: the base, signed off at 1.15 GHz, and
-the ECO database, signed off at 1.2 GHz. The ECO added five hold buffers
-and changed nothing else, so its pins, outline, grid and clock trees are
-those of the base. Release 1.1 delivers the same base, unchanged, and a
-third database: the ECO database with the functional change of release
-1.1 (Genesee-SDM specification, section 9.5), signed off at 1.2 GHz. Its
-ports, pins, outline, grid, macros and clock tree cells are those of
-release 1.0; 22 scan flops and one clock gate hang on existing leaf nets of
-the tree. Each database comes with the views listed below, built by ``make
-views`` into ``build/views/sdm/``, ``build/views/sdm_eco/`` and
-``build/views/sdm_eco2/``.
+Release 1.3 delivers two databases of the release 1.1 RTL (Genesee-SDM
+specification, section 9.5) with the resolver's fixes: the base, signed
+off at 1.15 GHz, and the ECO database, signed off at 1.2 GHz. The ECO
+added seven hold buffers and changed nothing else, so its pins,
+outline, grid and clock trees are those of the base. The databases of
+releases 1.0 to 1.2 are replaced: their ports, pins, outline and grid are
+the same, and their placement, trees and routes are new. Each database
+comes with the views listed below, built by ``make views`` into
+``build/views/sdm/`` and ``build/views/sdm_eco/``.
 
 ================================  ==============================================
 View                              Contents
@@ -83,34 +82,25 @@ chip's clock plan.
 The insertion delays from each clock pin to the clock pins of its
 registers are given in the table below. They were measured by the clock
 check of ``make signoff`` (``scripts/check_clock.py``) with sign-off's
-extraction, in run 08 for release 1.0 and in run 11 for release 1.1. The
-ECO of release 1.0 left the clock trees unchanged, and both of its
-databases gave the same figures to 0.1 ps. Sign-off's ``clocks`` check
-gave the same means in the same runs.
+extraction, in run 15. The ECO left the clock trees unchanged, and both
+databases gave the same figures to 0.1 ps.
 
-=====  ======  =======  =========  =========  =========  ==========  ============
-Clock  Corner  Release  Min, ps    Mean, ps   Max, ps    Skew, ps    Registers
-=====  ======  =======  =========  =========  =========  ==========  ============
-clk    SS      1.0      188.0      205.8      227.5      39.6        6,164
-clk    SS      1.1      188.5      206.1      227.8      39.3        6,185
-clk    FF      1.0      110.1      120.6      129.3      19.2        6,164
-clk    FF      1.1      110.1      120.8      133.3      23.2        6,185
-aclk   SS      1.0      198.0      200.1      203.9      5.9         183
-aclk   SS      1.1      198.5      200.6      206.0      7.6         184
-aclk   FF      1.0      116.6      117.9      120.5      3.9         183
-aclk   FF      1.1      116.8      118.2      121.5      4.7         184
-=====  ======  =======  =========  =========  =========  ==========  ============
+=====  ======  =========  =========  =========  ==========  ============
+Clock  Corner  Min, ps    Mean, ps   Max, ps    Skew, ps    Registers
+=====  ======  =========  =========  =========  ==========  ============
+clk    SS      180.7      190.8      210.0      29.3        6,186
+clk    FF      101.0      111.6      126.1      25.1        6,186
+aclk   SS      192.7      196.6      200.5      7.7         184
+aclk   FF      113.5      116.1      118.2      4.8         184
+=====  ======  =========  =========  =========  ==========  ============
 
-In release 1.1 each new register hangs on the leaf net of its neighbour in
-the RTL, and the new counter's clock gate on that of the other counters'
-gates, so the arrivals at SS move by 0.5 ps at most from release 1.0. At
-FF the latest ``clk`` arrival grows by 4.0 ps. The spread of the port registers,
-which sets the port budgets, is 21.2 ps at SS, within its bound of 41.6 ps.
+The spread of the port registers, which sets the port budgets, is 16.4 ps
+at SS, within its bound of 41.6 ps.
 
 The port budgets of section 4 count from the mean arrival at the port
 registers, so the chip's tree should take the mean as the block's
-insertion delay. At SS, the mean insertion delay of ``aclk`` is 5.7 ps
-shorter than that of ``clk``. This difference is inside the block and
+insertion delay. At SS, the mean insertion delay of ``aclk`` is 5.8 ps
+longer than that of ``clk``. This difference is inside the block and
 comes on top of the skew between the pins.
 
 3. Power
@@ -134,24 +124,24 @@ VSS    M9     1.600 um  21.6 um   6.16, 27.76, 49.36, 70.96, 92.56, 114.16, 135.
 3.2 Power and static drop
 -------------------------
 
-The power and drop figures of sign-off in run 08 (release 1.0) and run 11
-(release 1.1) are given in the table below. Power is taken at the workload's activity at TT, with the stated
+The power and drop figures of sign-off in run 15 are given in the table
+below. Power is taken at the workload's activity at TT, with the stated
 macro power of 2.5 mW for each ``fakeram_256x128`` and 0.6 mW for each
 ``fakeregfile_32x46``. The static drop is taken with ideal supplies on
 every M9 strap. The limit of 3% per rail covers the block and the chip's
 grid together, because the two drops add, so the chip's grid may use only
 the share that is left.
 
-===================================  ===================  ===================  ===================
-Figure                               Base, 1.15 GHz       ECO, 1.2 GHz         Release 1.1, 1.2 GHz
-===================================  ===================  ===================  ===================
-Power at the workload                33.6 mW              33.8 mW              33.9 mW
-of which the macros                  19.6 mW              19.6 mW              19.6 mW
-Static drop on VDD                   1.43%                1.46%                1.45%
-Static drop on VSS                   1.61%                1.66%                1.67%
-Share left for the chip, VDD         1.57%                1.54%                1.55%
-Share left for the chip, VSS         1.39%                1.34%                1.33%
-===================================  ===================  ===================  ===================
+===================================  ===================  ===================
+Figure                               Base, 1.15 GHz       ECO, 1.2 GHz
+===================================  ===================  ===================
+Power at the workload                33.4 mW              33.7 mW
+of which the macros                  19.6 mW              19.6 mW
+Static drop on VDD                   1.32%                1.32%
+Static drop on VSS                   1.56%                1.61%
+Share left for the chip, VDD         1.68%                1.68%
+Share left for the chip, VSS         1.44%                1.39%
+===================================  ===================  ===================
 
 The macros' power is the stated figure, and the kit's SRAM abstracts have
 no internal grid, so both figures are estimates.
@@ -173,9 +163,8 @@ at the chip.
 Each interface's budget is a share of its clock's period, given to the
 neighbour as external delay. The rest is the block's. The values below
 count from the mean arrival of the clock at the block's port registers
-(section 2.2), at both signed-off clocks. Release 1.1 keeps the ports,
-pins and clock arrivals of the port registers, so its budgets are the
-values at 1.2 GHz. The minimum external delay is 0 on every port.
+(section 2.2), at both signed-off clocks. The minimum external delay is
+0 on every port.
 
 =================================  =====  =====  ==================  ==================
 Ports                              Clock  Share  Neighbour, ps       Block, ps
@@ -225,19 +214,15 @@ place (section 9.4).
 --------------
 
 Both allowances assume that ``pcs_ready`` stays high while a frame is
-resolved. In release 1.0, ``pcs_ready`` must never be held low for ``4T``
-cycles or more, that is for 1,472 cycles at 1.15 GHz or 1,536 cycles at
-1.2 GHz (1,280 ns at either clock). After a longer stall the labels of the
-frames admitted during it are not specified.
-
-Release 1.1 specifies the outcome of every ``pcs_ready`` pattern
-(Genesee-SDM specification, section 9.5). A slot whose frame expired owes
-the PCS that frame's last beat, and no new frame is admitted into it until
-the beat has been accepted. Such a frame is dropped whole at its first
-beat and counted, as listed below.
+resolved. The outcome of every other ``pcs_ready`` pattern, stalls of any
+length and a port that takes beats more slowly than frames arrive, is
+specified (Genesee-SDM specification, section 9.5). A slot whose frame
+expired owes the PCS that frame's last beat, and no new frame is admitted
+into it until the beat has been accepted. Such a frame is dropped whole at
+its first beat and counted, as listed below.
 
 =====================================  ==========================================
-Item                                   Release 1.1
+Item                                   Outcome
 =====================================  ==========================================
 Frames at the PCS port                 always 128 beats, ``pcs_last`` on the
                                        128th; no frame split by another; labels
@@ -247,7 +232,9 @@ Frames that wait for the port          8 at most: in each slot its owner and at
 Frames dropped while a slot is owed    counted in ``BACKLOG_COUNT`` (0x2C),
                                        ``STATUS`` bit 7 set
 Debts once ``pcs_ready`` is high       every slot owed at that edge is free
-                                       1,288 cycles later
+                                       1,288 cycles later, plus 256 for each
+                                       blank frame of a later claim that goes
+                                       ahead of it
 Backlog drops end                      ``19T`` (1.2 GHz) or ``22T`` (1.15 GHz)
                                        after ``pcs_ready`` stays high, with the
                                        decoder within its allowances
@@ -288,22 +275,8 @@ The block has eight scan chains. Chains 0 to 6 hold ``clk`` registers and
 chain 7 holds the ``aclk`` registers, so no chain crosses clocks. ASAP7's
 scan flop has only an inverted output, so every chain inverts at each
 flop. Shift runs at 10 ns with ``scan_en`` held at 1, which also opens
-every clock gate. The chain lengths of both releases are listed below.
-Release 1.1 stitches each new flop into the chain of its clock, ahead of
-the nearest flop of that clock.
-
-=======  ===========  ===========
-Chain    Release 1.0  Release 1.1
-=======  ===========  ===========
-0        881          894
-1        881          885
-2        881          881
-3        881          884
-4        881          882
-5        881          881
-6        878          878
-7        183          184
-=======  ===========  ===========
+every clock gate. Six chains of 884 flops and one of 882 hold the
+6,186 ``clk`` registers, and chain 7 holds the 184 ``aclk`` registers.
 
 8. Checks left to the chip
 ==========================
@@ -320,6 +293,8 @@ chip integration.
 * The skew between the ``clk`` and ``aclk`` pins must stay within 30 ps
   (section 2.1).
 * The chip's grid drop must stay within the share of section 3.2.
-* Hold at FF has +9.6 ps of margin inside the block in release 1.0 and
-  +9.7 ps in release 1.1. Flat timing of the chip, with the block's
-  parasitics, should confirm it.
+* Hold at FF has +7.3 ps of margin in the base and +7.5 ps in the ECO
+  database, on the path from an ``eq_sample`` input to its input
+  register, with the stated driver and a minimum external delay of 0.
+  Flat timing of the chip, with the block's parasitics, should confirm
+  it.

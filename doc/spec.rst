@@ -606,11 +606,12 @@ again for the frame that claimed it (section 9.5).
 
 Frames reach the PCS port in the order in which they are resolved. Where
 several expired frames that had not started wait, they leave in the order
-of their claims. In release 1.0 these rules assume that ``pcs_ready`` is
-never held low for ``4T`` cycles or more, and after a longer stall the
-labels of the frames that were then admitted are not specified. Release 1.1
-drops that assumption: with the rule of section 9.5 they hold for every
-``pcs_ready`` pattern.
+of their claims. With the rule of section 9.5 these rules hold for every
+``pcs_ready`` pattern. Release 1.0 has no such rule and keeps them only
+while the PCS port keeps pace with the frames. No limit on the length of a
+stall ensures that, because a port that takes one beat in five at
+1.15 GHz falls behind without any long stall. No database delivers
+release 1.0.
 
 9.5 Backlog (release 1.1)
 -------------------------
@@ -632,9 +633,11 @@ expired in it has been accepted. No slot therefore ever holds two expired
 frames, and no beat of an expired frame is still inside the block when its
 slot is claimed a second time. The resolver tells the two frames that may
 share a slot apart by one generation bit (the frame that owns the slot, and
-the one that expired in it). Without the rule, a stall that lasts a little
-over ``4T`` cycles, begun just before a claim, lets a slot be claimed twice
-while a beat of its first frame waits, so that the bit wraps. That beat could then read the candidates of a later
+the one that expired in it). Without the rule, a port that falls behind
+lets a slot be claimed twice while a beat of its first frame waits, so
+that the bit wraps. A stall of a little over ``4T`` cycles begun just
+before a claim does it, and so does a slow ``pcs_ready`` pattern with no
+long stall. That beat could then read the candidates of a later
 frame, an expired frame that had not started could be lost with no PCS
 beats, and a late ``pcs_last`` could end a later frame's ownership, so that
 the later frame neither expired nor was sent.
@@ -696,13 +699,17 @@ at ``r`` leaves before every decoded frame that starts after ``r``: blank
 frames start at the first frame boundary, ahead of waiting decoded beats, a
 closed frame is padded by the resolver alone, and an expired frame whose
 decoded frame had ended has all its beats inside the block. Ahead of them
-stands at most the frame in progress at ``r``. If that frame has expired, or
-the decoder offers the rest of its decoded frame without pause, it ends
-within 256 cycles of ``r``. The resolver gives one PCS beat every two cycles
-(section 9.3), so the owed frames, at most four of 128 beats, take at most
-``4 x 256 = 1,024`` cycles more, and 8 cycles pass between the candidate
-read and the port. Every slot owed at ``r`` is therefore free by
-``r + 1,288``.
+stand the frame in progress at ``r`` and the blank frames of claims after
+``r``, which section 9.4 sends ahead of a frame closed partway whose decoded
+beats wait. If the frame in progress has expired, or the decoder offers the
+rest of its decoded frame without pause, it ends within 256 cycles of
+``r``. The resolver gives one PCS beat every two cycles (section 9.3), so
+the owed frames, at most four of 128 beats, take at most ``4 x 256 =
+1,024`` cycles more, and 8 cycles pass between the candidate read and the
+port. Every slot owed at ``r`` is therefore free by ``r + 1,288``, plus 256
+cycles for each blank frame claimed after ``r`` that starts while the slot
+is still owed. Such a blank frame belongs to a frame that was waiting at
+``r``, so the bound on backlog drops below counts it.
 
 Frames that wait at ``r`` without owing anything can still expire after
 ``r`` and make their slots owed again, so drops for backlog end later. Let

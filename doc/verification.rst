@@ -8,8 +8,8 @@ Genesee-SDM verification
 The block is verified at three levels. The reference model in ``model/``
 states the arithmetic and the frame rules of the specification in Python,
 and its tests check it against float max-log values and exhaustive
-labeling. The self-checking testbench in ``tb/``, written from the
-specification alone, checks every output transaction of the RTL against
+labeling. The self-checking testbench in ``tb/`` and its patches in
+``eco/``, written from the specification alone, checks every output transaction of the RTL against
 its own scoreboard, whose arithmetic is checked against the model's
 vectors at the start of every run. The sign-off command then runs the
 bench on the RTL and on the netlists, draws mutants, measures coverage
@@ -19,11 +19,12 @@ what the sign-off command does not.
 2. Testbench runs
 =================
 
-The twelve runs of the bench are described in the testbench README. All
-of them pass on the RTL, on the synthesized netlist and on the final
-netlists of both databases, from three random starts and from all ones
-(sign-off runs 06 and 07). The workload run prints ``frame_ns`` at
-319.9999 ns.
+The runs of the bench are described in the testbench README. Sign-off
+runs twelve of them, the last as ``+test=reset_ports +then=resolver``,
+which carries the three runs of release 1.3. All twelve pass on the RTL,
+on the synthesized netlist and on the final netlists of both databases,
+from three random starts and from all ones (sign-off, run 15). The
+workload run prints ``frame_ns`` at 319.9999 ns.
 
 The ``expiry`` and ``reset_ports`` runs were added for the slot claim and
 expiry rule and for ports held across each reset. On the RTL from
@@ -85,7 +86,7 @@ Beat lost behind 127 erased beats      ``overrun``: ``STATUS.overrun_lost`` and 
                                        three frames after a core reset
 Survivor 93                            proof ``ring_order`` of the assumption       proved, ``scan_en`` low
 Survivor 10                            proof ``lane`` up to stage 6                 stages 7 and 8 argued
-Random starts at 1.2 GHz               ``random-start-eco``, ``random-start-eco2``  6 of 6 runs each
+Random starts at 1.2 GHz               ``random-start-eco``                         6 of 6 runs
 =====================================  ===========================================  ==========================
 
 The bench found one fault, in the specification. The decoder advice of
@@ -102,6 +103,45 @@ then judges the frames of the recovery alone.
 The sign-off bench keeps its twelve runs. Sign-off's bench check timed
 them at 10.1 s together in run 13, against 7.1 s in run 12 and a limit
 of 40 s.
+
+2.2 Release 1.3
+---------------
+
+Release 1.3 fixes three faults of the resolver and of release 1.0 (design
+review, R34 to R36) and delivers both databases from the release 1.1 RTL.
+Its bench patch (``eco/release_1_3.patch``) adds three runs and corrects
+two predictions of the scoreboard, where the specification now states the
+edge as the design keeps it. Each item and the run that covers it are
+listed below. The results come from run 15.
+
+=====================================  ===========================================  ==========================
+Item                                   Run                                          Result
+=====================================  ===========================================  ==========================
+Claim at the last read of a closed     ``padding``: the failing input, and 36       passes; fails on both RTLs
+frame's beat (R34)                     claims around frames closed after 1, 3       without the fix
+                                       and 6 beats
+Long decoded frame behind two more     ``long_tail``                                passes; fails on release
+claims of its slot (R35)                                                            1.1 without the fix
+Slow PCS port (R36)                    ``blank_order``: a ``2.9T`` stall, and a     passes on release 1.1;
+                                       port that takes one beat in five at          fails on release 1.0
+                                       1.15 GHz
+Recovery behind blank frames of        ``blank_order``, first input                 slot free at ``r + 1430``
+later claims (R37)                                                                  with two such frames
+``pcs_last`` at ``t0`` ends the debt   ``stalls +seed=4``, in ``meet_drop``         frame admitted
+before admission (section 8.3)
+Slip between frames takes the          ``core_reset``, estimate read after a slip   passes
+configuration at its own edge          that follows a ``NOISE_TC`` write
+(sections 5.1 and 8.1)
+=====================================  ===========================================  ==========================
+
+Sign-off takes twelve runs at most, so the three runs join its bench as
+parts of the twelfth entry, after ``reset_ports``, each after a restart of
+both resets and of the bench. Sign-off timed the twelve entries at 11.9 s
+together at 1.15 GHz and 8.5 s at 1.2 GHz, against a limit of 40 s. Each
+new run fails on its bad input in ``make test-bench-checks``. The two
+corrections of the scoreboard were seen to fail once, on a scratch copy of
+the bench with the old order of admission and the old rule for a slip,
+and have no case in that target.
 
 3. Own scripts
 ==============
@@ -123,32 +163,29 @@ Script (target)                       What it holds                             
 ``scripts/four_state.py``             the final netlist from X through both resets:   a control register's reset cut
 (``four-state``)                      no control output unknown after reset           (``test-four-state``)
 ``scripts/check_clock.py``            insertion and skew of both clocks at SS and     a bound of 1 ps, a database
-(``clock-check``)                     FF, port registers within the 1.2 GHz bounds    with no tree
-``scripts/check_vt_share.py``         SLVT share of the netlist at most 35%           a bound of 5%
-(``vt-share``)                                                                        (``test-vt-share``)
+(``clock-check``)                     FF, port registers within the 1.2 GHz bounds,   with no tree, a SPEF without
+                                      no unannotated driver with a load               one loaded net
+``scripts/pin_table.py``              the pin table of the flow is written from the   a pin order with one row taken
+(``pin-table-check``)                 pin order and equals the committed one          out
+``scripts/check_vt_share.py``         SLVT share at most 35%, of the synthesized      a bound of 5%
+(``vt-share``, ``vt-share-final``,    netlist and of the routed netlist of each       (``test-vt-share``)
+``eco-vt-share``)                     delivered database
 ``scripts/eco_report.py``             an ECO round touches at most 3% of instances,   a DEF with 7.8% touched and one
 (``eco-record``)                      adds no flop, keeps SLVT under 35% and          flop added
                                       negative slack out
-``scripts/eco_report.py --patch``     the functional round adds exactly the           a bound of 0.01% on the round of
-(``eco2-record``)                     patch's flops, its timing repair touches at     run 11
-                                      most 2.9% of instances, SLVT under 35%, no
-                                      negative slack
-``scripts/frozen_except.py``          the committed frozen table of release 1.1       the table with one removed cell
-(``eco2-frozen-check``)               equals the one written from the round's         left out
-                                      account
 ``tools/sim.mk``                      the workload and ``core_reset`` runs with       the point FIFO's scale assertion
 (``random-start``)                    every register of ``sdm`` from three random     before it waited for the first
                                       starts, with no failed assertion or             reset (seed 3)
                                       ``BENCH FAIL``
 ``scripts/bench_runs.py``             the workload and ``core_reset`` runs on the     a netlist whose ``pcs_valid``
-(``random-start-eco``,                routed netlists of both 1.2 GHz databases       register is held at one value
-``random-start-eco2``)                from three random starts                        (``test-random-start-gates``)
+(``random-start-eco``)                routed netlist of the 1.2 GHz database from     register is held at one value
+                                      three random starts                             (``test-random-start-gates``)
 ``scripts/bench_runs.py``             the stall runs and saturation runs outside      each new check on its failing
-(``stall-runs``, ``saturation``)      sign-off, in the simulator, each ending in      copy or plusarg, eight cases
+(``stall-runs``, ``saturation``)      sign-off, in the simulator, each ending in      copy or plusarg, twelve cases
                                       ``BENCH PASS``                                  (``test-bench-checks``)
 ====================================  ==============================================  =================================
 
-The eight failing cases of ``test-bench-checks`` are listed below. Each
+The twelve failing cases of ``test-bench-checks`` are listed below. Each
 must fail for the reason given, or the target fails.
 
 ===============================  ======================================  ================================
@@ -162,6 +199,10 @@ Case                             Bad input                               Failing
 ``counter_wrap``                 counters wrap past 0xFFFF               ``STALE_COUNT`` at saturation
 ``saturated_event_beats_clear``  an event at 0xFFFF wins over a clear    clear at saturation
 ``lost_beat_unflagged``          a lost beat sets no status bit          ``STATUS.overrun_lost``
+``claim_pad_unset``              the resolver without the fix of R34     framing (``padding``)
+``claim_pad_unset_1_0``          the same on the release 1.0 RTL         framing (``padding``)
+``close_by_generation``          the resolver without the fix of R35     labels (``long_tail``)
+``release_1_0_slow_port``        the release 1.0 RTL                     labels (``blank_order``)
 ===============================  ======================================  ================================
 
 The slicer error latency is held by an assertion in the bench (at most
@@ -195,9 +236,10 @@ The items below were not run or not reached:
   31 of its slot, which section 9.3 lets the design resolve or consume. The
   bench resolves it, and its keeping-decoder run fails at 1.15 GHz with
   ``+backlog_stall=3032`` and ``3400``, stall lengths outside the runs;
-* in release 1.0, ``pcs_ready`` held low for ``4T`` cycles or more, after
-  which its specification leaves the labels open. Run 10 records what the
-  1.0 RTL does then;
+* release 1.0 beyond its own bench. No database delivers it, and its RTL
+  in ``rtl/`` is run by its bench and the proofs alone. Run 10 records what
+  it does under the stalls of release 1.1, and ``blank_order`` shows it
+  failing behind a slow port;
 * the point at which an expired frame's labels turn to 0, which the ports
   cannot bound, so the bench accepts any even point;
 * survivor 105, caught only by the bank contents bench, which reads inside

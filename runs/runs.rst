@@ -15,7 +15,9 @@ of release 1.1 on the 1.2 GHz database, with its sign-off, and run 12 is
 release 1.1, built by ``make release`` from a clean clone. Run 13 is the
 verification of release 1.2 with the sign-off of the release 1.1 database
 under the new bench, and run 14 is release 1.2, built by ``make release``
-from a clean clone.
+from a clean clone. Run 15 builds both databases anew from the release 1.1
+RTL with the resolver's fixes, with the pins of release 1.0, and records
+their figures.
 
 ===  ========================  ==========  ========  =====  ========  ========  =====  ========  ====================
 Run  What                      Stage       WNS, ps   TNS    Hold, ps  Overflow  DRC    Area um2  Verdict
@@ -50,5 +52,8 @@ Run  What                      Stage       WNS, ps   TNS    Hold, ps  Overflow  
 14   release 1.2, make         GDS,        +62.8,    0      +9.6,     0         0      22,042    SIGNOFF PASS, all
      release                   views       +26.6,           +9.7                                 three, release bars,
                                            +26.6 at                                              equal to run 12
+                                           833.3
+15   release 1.3, new run of   GDS         +62.1,    0      +7.3,     0         0      22,042    SIGNOFF PASS, both,
+     both databases                        +25.9 at         +7.5                                 figures recorded
                                            833.3
 ===  ========================  ==========  ========  =====  ========  ========  =====  ========  ====================
