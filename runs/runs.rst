@@ -17,7 +17,8 @@ verification of release 1.2 with the sign-off of the release 1.1 database
 under the new bench, and run 14 is release 1.2, built by ``make release``
 from a clean clone. Run 15 builds both databases anew from the release 1.1
 RTL with the resolver's fixes, with the pins of release 1.0, and records
-their figures.
+their figures. Run 16 is release 1.3, built by ``make release`` from a
+clean clone.
 
 ===  ========================  ==========  ========  =====  ========  ========  =====  ========  ====================
 Run  What                      Stage       WNS, ps   TNS    Hold, ps  Overflow  DRC    Area um2  Verdict
@@ -56,4 +57,7 @@ Run  What                      Stage       WNS, ps   TNS    Hold, ps  Overflow  
 15   release 1.3, new run of   GDS         +62.1,    0      +7.3,     0         0      22,042    SIGNOFF PASS, both,
      both databases                        +25.9 at         +7.5                                 figures recorded
                                            833.3
+16   release 1.3, make         GDS,        +62.1,    0      +7.3,     0         0      22,042    SIGNOFF PASS, both,
+     release                   views       +25.9 at         +7.5                                 release bars, equal
+                                           833.3                                                 to run 15
 ===  ========================  ==========  ========  =====  ========  ========  =====  ========  ====================
